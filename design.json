@@ -83,7 +83,9 @@
       "+test=cut",
       "+test=drift",
       "+test=wrap",
-      "+test=reset"
+      "+test=reset",
+      "+test=entries",
+      "+test=crossing"
     ]
   },
   "spec": "doc/spec.rst",

@@ -761,6 +761,121 @@ def reset_after(build, cycle, entry, tenths=None):
     return first_dsp + 120
 
 
+def power_up_release():
+    """Release of a power-up reset at the minimum length, off every clock edge."""
+    tenths = RESET_TENTHS
+    while tenths % DSP_TENTHS == 0 or (tenths - SLOT_PHASE) % SLOT_TENTHS == 0:
+        tenths += 1
+    return tenths
+
+
+def run_entries():
+    build = Builder("entries", 20)
+    build.scenario = Scenario("entries", power_up_release())
+    scenario = build.scenario
+    rng = build.rng
+    cycle = build.configure(60, PREAMBLE=16, PASSES=1, BLOCK=4)
+
+    # a grant of every entry at the clk_slot rate, all invalid since reset
+    first_slot = slot_cycle_for(cycle + 60)
+    sources = list(range(1024))
+    rng.shuffle(sources)
+    arrivals = set()
+    for step, source in enumerate(sources):
+        build.grant_at(first_slot + step, source, (0x0000_1000 + step) << 8)
+        arrivals.add(grant_e0(first_slot + step))
+    stream_end = grant_e0(first_slot + len(sources) - 1)
+
+    # A burst with no slot whose type 2 meets a type 0 on the east port, and a
+    # register read whose reply waits behind both
+    start = cycle + 1000
+    while loop_done(start + 15, 16, 1) - 11 not in arrivals:
+        start += 1
+    done = loop_done(start + 15, 16, 1)
+    build.burst(start, build.random_entry(), bind=None)
+    contended = build.read_register(done - 1, "PREAMBLE")
+
+    # packets between the grants, so that replies meet type 0 transfers
+    busy = [(start - 16, start + 36), (contended - 16, contended + 16)]
+    names = ["MU", "BLOCK", "PREAMBLE", "PASSES", "DRIFT", "SEED", "TAPS", "AMP",
+             "SREF12", "SREF3", "QUALITY"]
+    packet = cycle + 61
+    step = 0
+    while packet < stream_end:
+        if not any(first <= packet <= last for first, last in busy):
+            if step % 2:
+                build.packet(packet, coef.OP_READ_U + step % 3, rng.getrandbits(10))
+            else:
+                build.read_register(packet, names[step % len(names)])
+            step += 1
+        packet += 16
+
+    # counters once the stream has ended
+    cycle = stream_end + 100
+    for name in ("SLOT_DROPS", "UNBOUND", "PKT_DROPS"):
+        cycle = build.read_register(cycle, name) + 19
+    scenario.end_cycle = cycle + 400
+    return build
+
+
+def run_crossing():
+    build = Builder("crossing", 21)
+    build.scenario = Scenario("crossing", power_up_release())
+    scenario = build.scenario
+    cycle = build.configure(60, PREAMBLE=16, PASSES=1, BLOCK=4)
+    cycle = build.write_register(cycle, "BLOCK", 3) + 60
+
+    # reset in a preamble, with eight grants pending and one dropped
+    first_slot = slot_cycle_for(cycle)
+    for step in range(9):
+        build.grant_at(first_slot + step, 100 + step, 0x0000_2000 + (step << 8))
+    start = cycle + 60
+    build.burst(start, build.random_entry(), bind=None, send=10, payload=0)
+    cycle = reset_after(build, start + 8, 1019)
+
+    # The queue and the dropped count were cleared, so the slot binds. The
+    # registers are back at their reset values, and payload ends the preamble.
+    build.burst(cycle, build.random_entry(), bind=1019)
+    cycle += 16 + L_START + 128 + 400
+    cycle = build.read_entry(cycle, 1019)
+    for name in ("BLOCK", "SLOT_DROPS", "UNBOUND"):
+        cycle = build.read_register(cycle, name) + 19
+
+    # reset while the solver runs
+    start = cycle + 200
+    build.slot(start, 1018, 0x0000_3000)
+    last = build.burst(start, build.random_entry(), bind=1018)
+    cycle = reset_after(build, last + 100, 1018)
+    cycle = build.read_entry(cycle, 1018)
+
+    # Resets acting at the clk_dsp edges of a grant crossing that the reset
+    # run leaves out, from E0 - 2 to E0 + 11. The FIFO write at C1 falls
+    # between E0 - 2 and the first synchroniser edge E0 - 1.
+    for step, edge in enumerate((-2, -1, 2, 3, 5, 6, 7, 9, 10, 11)):
+        cycle = build.write_entry(cycle, 910 + step, u=u_word(build.random_entry()))
+        slot_cycle = slot_cycle_for(cycle + 220)
+        build.grant_at(slot_cycle, 910 + step, 0x0000_7000 + step)
+        e0 = grant_e0(slot_cycle)
+        if edge == -1:
+            tenths = SLOT_TENTHS * (slot_cycle + 1) + SLOT_PHASE + 2
+        else:
+            tenths = DSP_TENTHS * (e0 + edge - 1) + 3
+        if dsp_edge_after(tenths) != e0 + edge:
+            raise ValueError(f"crossing: reset acts at {dsp_edge_after(tenths) - e0}, not {edge}")
+        cycle = reset_after(build, None, 1023 - (step % 4), tenths=tenths)
+
+    # normal traffic afterwards
+    cycle += 40
+    build.slot(cycle, 13, 0x0000_9000)
+    build.burst(cycle, build.random_entry(), bind=13)
+    cycle += 16 + L_START + 128 + 400
+    cycle = build.read_entry(cycle, 13)
+    for name in ("UNBOUND", "SLOT_DROPS", "PKT_DROPS", "PREAMBLE"):
+        cycle = build.read_register(cycle, name) + 19
+    scenario.end_cycle = cycle + 400
+    return build
+
+
 RUNS = {
     "workload": run_workload,
     "idle": run_idle,
@@ -771,6 +886,8 @@ RUNS = {
     "drift": run_drift,
     "wrap": run_wrap,
     "reset": run_reset,
+    "entries": run_entries,
+    "crossing": run_crossing,
 }
 
 

@@ -42,7 +42,6 @@ module pst_grant (
   logic [7:0]      overflows;
 
   // Read side
-  logic [2:0]      write_gray_first;
   logic [2:0]      write_gray_dsp;
   logic [2:0]      read_binary;
   logic [2:0]      read_binary_next;
@@ -108,17 +107,15 @@ module pst_grant (
 
   // Synchronise the pointers
   pst_sync #(.WIDTH(3)) u_write_sync (
-    .clk   (clk),
-    .d     (write_gray),
-    .first (write_gray_first),
-    .q     (write_gray_dsp)
+    .clk (clk),
+    .d   (write_gray),
+    .q   (write_gray_dsp)
   );
 
   pst_sync #(.WIDTH(3)) u_read_sync (
-    .clk   (clk_slot),
-    .d     (read_gray),
-    .first (),
-    .q     (read_gray_slot)
+    .clk (clk_slot),
+    .d   (read_gray),
+    .q   (read_gray_slot)
   );
 
   // Pop one word a cycle
@@ -159,7 +156,9 @@ module pst_grant (
     end
   end
 
-  // Wake the cache on the first stage
-  assign wake = write_gray_first != read_gray;
+  // Wake the cache with the pop
+  // The gate enable loads at E1, in time for E2, the first cache edge that
+  // a grant needs.
+  assign wake = pop;
 
 endmodule

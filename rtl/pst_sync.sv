@@ -4,7 +4,6 @@ module pst_sync #(
 ) (
   input  logic             clk,
   input  logic [WIDTH-1:0] d,
-  output logic [WIDTH-1:0] first,
   output logic [WIDTH-1:0] q
 );
 
@@ -16,7 +15,6 @@ module pst_sync #(
     stage2 <= stage1;
   end
 
-  assign first = stage1;
   assign q = stage2;
 
 endmodule

@@ -92,8 +92,10 @@ cycle, so the writer never finds the FIFO full. A write that does find it
 full is dropped and counted in an overflow counter that only the testbench
 reads.
 
-``wake`` is 1 while the first synchroniser stage differs from the read
-pointer. It opens the cache gate a cycle before G0 holds the grant.
+``wake`` is the pop, 1 in the cycle in which the read side takes a word
+after E0. The cache gate enable then loads at E1 and the gate passes E2,
+the first edge at which the cache uses the grant. Only the last
+synchroniser stage is read in ``clk_dsp``.
 
 Each side resets its own pointer. A word written while the read side is
 still in reset stays in the FIFO until the read side leaves reset, and the
