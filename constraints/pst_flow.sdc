@@ -12,6 +12,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock the SRAMs early until the tree is built
+# The tree hangs the macro clock pins above the register leaves, as the
+# clock schedule in the specification gives, so the read paths gain the
+# offset. Before the tree the offset is modelled here.
+if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
+  set_clock_latency -80 [get_pins */u_macro/clk]
+}
+
 # The clock muxes pass either clk_scan or a functional clock, so the two never meet on a register
 set_clock_groups -physically_exclusive -group clk_scan -group {clk_dsp clk_slot}
 

@@ -73,9 +73,9 @@ First review
    * - DR-09
      - The ``clk_dsp`` insertion delay exceeds 350 ps with a stock tree behind the mux and root gates.
      - medium
-     - A hand-built trunk from the south-centre port, with the mux and root gates in place of buffer stages.
-     - insertion and skew script after the clock tree
-     - open
+     - A hand-built trunk from the south-centre port, with the mux and root gates in place of buffer stages. Leaf clock gates only in the always-on logic, so no clock passes two gates.
+     - insertion and skew script after the clock tree (runs 08 and 09)
+     - open: run 09 reaches 514 ps, the cache subtree is 90 ps later than the others
    * - DR-10
      - Three limits misstate the requirements: pass cycles without S, macro power counted twice in IR, and the cell ceiling.
      - medium

@@ -188,10 +188,20 @@ Root clock gates (``pst_clock_gate``, ICG cells) stop the trees of the
 buffer, the Stokes estimator, the loop, and the cache with the extrapolator
 when they have no work. Their test enable is ``scan_en``. Each enable is a
 register beside its gate, set a cycle ahead of the first edge needed, because
-a root gate sees its clock about 200 ps before the flops do. Registers with a
-load enable get leaf clock gates from synthesis. The tap, packet handler,
-sequencer, coefficient port, FIFO read side and the valid bits are never
-root-gated.
+a root gate sees its clock about 200 ps before the flops do. The tap, packet
+handler, sequencer, coefficient port, FIFO read side and the valid bits are
+never root-gated.
+
+Registers with a load enable in the always-on logic get leaf clock gates
+from synthesis. In the four root-gated units they keep their load enables
+as multiplexers. A leaf gate behind a root gate puts two gates and two
+subtrees in one clock path, and the first clock tree built that way reached
+610 ps of insertion against the 350 ps budget. The root gate already stops
+these units between bursts, so the idle power is not affected.
+
+The SRAM clock pins are taken off the tree before it is built and hung on
+their root gate's subtree afterwards, through one buffer at each macro, at
+the scheduled offset below.
 
 Clock schedule
 --------------

@@ -76,6 +76,27 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# Clock tree
+# The tree builder starts at the clk_dsp mux, moved to the south-centre
+# port; the SRAMs are taken off before it and hung on the root gates' nets
+# after it. Timing is repaired in the hook, on the SDC sourced again with
+# the tree built, because the port budgets follow the tree.
+export PRE_CTS_TCL      = $(PST_ROOT)/flow/clock_tree.tcl
+export POST_CTS_TCL     = $(PST_ROOT)/flow/clock_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+# Copies of the cache root gate, each for the registers of one region
+export PST_CACHE_GATE_COPIES = 4
+# Scheduled SRAM clock offsets against the mean register arrival (ps),
+# kept in the specification's clock schedule table
+export PST_CACHE_CLOCK_OFFSET = -100
+export PST_TBUF_CLOCK_OFFSET = -60
+# Clusters of up to 30 registers within 60 um take one tree level off the
+# default clustering, and BUFx24 at the root drives the long run from the mux
+export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
+                          -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                          -root_buf BUFx24_ASAP7_75t_L \
+                          -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
 # Run
 # The metrics reports trace the clock muxes without end, so timing is
 # reported by flow/report_timing.tcl instead.

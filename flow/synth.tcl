@@ -25,6 +25,16 @@ opt -purge
 # Map latches
 techmap -map $::env(LATCH_MAP_FILE)
 
+# Keep load enables in the root-gated units
+# A leaf gate behind a root gate would put two gates and two trees in one
+# clock path, more than the insertion budget holds. The root gate stops
+# these units between bursts, so leaf gates are only inferred in the
+# always-on logic.
+set root_gated {w:clk_tbuf w:clk_stokes %u w:clk_loop %u w:clk_cache %u %co1:+[C,CLK] t:$_*DFF* %i}
+select -assert-min 1000 {*}$root_gated
+tee -o $::env(REPORTS_DIR)/synth_root_gated.txt select -count {*}$root_gated
+dffunmap -ce-only {*}$root_gated
+
 # Gate registers that share a load enable
 # The test enable is tied low here and joined to scan_en by the scan swap.
 clockgate -pos $::env(PST_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
