@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FLOW_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth units floorplan place cts route final timing image check_floorplan ci-flow clean
+.PHONY: synth units floorplan place cts route final timing image check_floorplan ci-flow clean signoff
 
 # Stages
 synth floorplan cts route:
@@ -31,6 +31,13 @@ place:
 
 final:
 	$(ORFS) finish
+	$(MAKE) --no-print-directory image IMAGE_STAGE=6_final
+
+# Every stage to GDS, the whole sign-off run and the project's own measurements
+signoff: final macro_power
+	$(MAKE) --no-print-directory measure-ir_sources
+	signoff run signoff/pst.toml
+	$(MAKE) --no-print-directory -k measure
 
 # Cells by unit, from a synthesis that keeps the hierarchy
 units:
@@ -49,9 +56,10 @@ $(FLOW_OBJECTS)/vars.sh: flow/config.mk
 timing: $(FLOW_OBJECTS)/vars.sh
 	$(FLOW_RUN) flow/report_timing.tcl | tee $(FLOW_REPORTS)/3_place_timing.txt
 
-# Picture of the placed layout
+# Picture of the layout at a stage (3_place by default, 6_final after routing)
+IMAGE_STAGE ?= 3_place
 image:
-	IMAGE_ODB=$(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/3_place.odb IMAGE_FILE=$(FLOW_REPORTS)/3_place.png \
+	IMAGE_ODB=$(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_REPORTS)/$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
 
 # Floorplan targets on the placed design
@@ -63,3 +71,4 @@ ci-flow: place check_floorplan
 clean:
 	rm -rf $(FLOW_WORK)
 include mk/tests.mk
+include mk/measure.mk

@@ -29,11 +29,11 @@ check-vectors:
 	diff -r build/vectors/committed tests/cases
 
 # Bench, coverage and mutants on the RTL
-function:
+function: macro_power
 	signoff run signoff/pst.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # Constraints and taps on the placed database
-early:
+early: macro_power
 	signoff run signoff/pst.toml --early $(PLACED_ODB) --out $(SIGNOFF_OUT)/early
 
 ci: test check-vectors function ci-flow early

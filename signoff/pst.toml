@@ -15,13 +15,17 @@ sdc = ["constraints/pst_func.sdc"]
 name = "shift"
 sdc = ["constraints/pst_shift.sdc"]
 
+# The macros' power views carry the kit's timing without its internal and
+# leakage power, so the IR analysis counts the specification's macro power once
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
+lib = { typical = "build/macro_power/fakeram_256x64.lib" }
 
 [[macro]]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
+lib = { typical = "build/macro_power/fakeram7_256x32.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,192 @@
+============
+Measurements
+============
+
+Sign-off judges timing, layout, power and drop, but several targets of the
+Hochtor-PST hand-off sheet (Targets) are figures that it does not make. The
+scripts in ``scripts/measure/`` measure them on a database of the flow. Each
+prints the database that it read, its figure on a ``FIGURE`` line, and
+``PASS`` or ``FAIL``. It exits with status 1 when the limit is missed or when
+it cannot measure, for example when a file, a report section or an arrival is
+missing.
+
+Running
+=======
+
+``make measure`` runs every database figure on the final database of the
+flow. You can point a single measurement at any stage with ``MEASURE_ODB``,
+and give extracted parasitics with ``MEASURE_SPEF`` (by default, the
+``.spef`` beside the database if there is one, else parasitics are estimated
+from placement)::
+
+    make measure-clock_tree MEASURE_ODB=build/flow/results/asap7/pst/base/4_1_cts.odb
+
+Each report goes to ``build/measure/NAME.txt``. The scripts run OpenROAD with
+4 threads and read the flow's settings from its ``vars.sh``. ``make -k
+measure`` runs all of them even when one fails.
+
+===================== ============================ ============================================ ====================
+make target           figure                       limit (hand-off sheet, Targets)              database
+===================== ============================ ============================================ ====================
+measure-utilization   ``utilization_pct``          54% +/- 1 (the floorplan check's tolerance)  any placed one
+measure-clock_tree    ``clock_insertion_delay_ps`` 350 ps, scheduled offsets excluded           after the clock tree
+\                     ``clock_skew_ps``            80 ps among flops without a scheduled offset after the clock tree
+measure-clock_offsets offset table                 each offset within +/-150 ps                 after the clock tree
+measure-hold_buffers  ``hold_buffer_area_pct``     10% of standard-cell area                    after hold repair
+measure-slvt_share    ``slvt_cells_pct``           28% of cells                                 any
+measure-ir_sources    feed points                  none (an input of the IR analysis)           with the power grid
+measure-power         ``idle_power_pct``           idle at most 15% of full load                placed or later
+macro_power           power views of the SRAMs     timing groups equal to the kit's             none
+===================== ============================ ============================================ ====================
+
+Utilization
+===========
+
+``utilization.tcl`` sums the areas of the standard cells, taps and macros and
+divides them by the core area. Fill and decap cells (LEF class ``CORE
+SPACER``, or names ``FILLER*`` and ``DECAP*``) are left out, so the figure
+holds on the final database. The placement check in
+``scripts/check_floorplan.tcl`` makes the same sum on the placed database,
+before fill exists.
+
+Clock insertion and skew
+========================
+
+``clock_tree.tcl`` reads the database with the slow-corner Liberty, sources
+``constraints/pst_flow.sdc`` with ``::clock_tree_built`` set to 1, and reads
+the SPEF or estimates parasitics from placement. The clocks are then
+propagated and the 5% late derate applies. For every edge-triggered flop on
+``clk_dsp`` it takes the latest rising ``clk_dsp`` arrival at the clock pin,
+counted from the clock edge at the ``clk_dsp`` port, so it includes the delay
+of the driving cell that the SDC sets on that port. Clock gates are not sinks, and the SRAM
+clock pins are scheduled sinks. Flops matched by a row of the clock schedule
+are left out. The insertion delay is the largest latency and the skew is the
+largest minus the smallest. The script lists the ten earliest and the ten
+latest flops.
+
+Clock schedule
+==============
+
+``constraints/clock_schedule.csv`` holds the scheduled offsets, one row for
+each group of sinks:
+
+=========== ==================================================================
+column      meaning
+=========== ==================================================================
+pins        clock pins, as a pattern over full pin names (``*u_macro/clk``)
+offset_ps   the planned offset from the mean flop latency, or ``-``
+direction   ``from`` when the served path is launched at the pins, ``to``
+            when it is captured there
+path        the path that the offset serves, in words
+=========== ==================================================================
+
+``clock_offsets.tcl`` measures each pin's latency minus the mean latency of
+the flops without an offset, and fails when one lies outside +/-150 ps. It
+then gives the worst setup slack of the served ``clk_dsp`` paths at the slow
+corner three times:
+
+================= ==============================================================
+column            the row's pins
+================= ==============================================================
+slack with        as built, with propagated clocks
+with, ideal       each set by ``set_clock_latency`` to its own measured latency
+slack without     all set by ``set_clock_latency`` to the mean flop latency
+================= ==============================================================
+
+Late and early latencies are set apart. A pin with a set latency is an ideal
+clock pin, so its paths lose their clock reconvergence credit. The offset's
+own effect is therefore the difference between the last two columns, and the
+difference between the first two is the credit lost. The script prints the
+table of the specification's clock schedule with these columns. A row that
+matches no pin fails.
+
+Hold buffers
+============
+
+``hold_buffers.tcl`` sums the area of the cells that hold repair inserted.
+OpenROAD names each of them ``hold`` followed by a number. The sum is divided
+by the area of all standard cells, fill, decap and taps left out. A database
+with no such cell fails, because hold repair has then not run or named its
+buffers otherwise.
+
+SLVT share
+==========
+
+``slvt_share.tcl`` counts the standard cells whose master ends in ``_SL``
+(ASAP7 SLVT) against all standard cells. Fill, decap and tap cells are left
+out of both counts, and macros are not standard cells. The limit binds the
+count, and the area share is printed beside it.
+
+Power views of the SRAMs
+========================
+
+The kit's ``fakeram_256x64`` and ``fakeram7_256x32`` Liberty files carry
+their own clock energy and leakage, and sign-off adds the hand-off sheet's
+1.4 mW and 0.8 mW to each instance on top (``macro_mw`` in the limits). For
+the IR analysis to count the sheet's figures once, ``make macro_power`` runs
+``flow/macro_power.py``, which writes copies of the two files under
+``build/macro_power/`` with every ``internal_power`` and ``leakage_power``
+group and the ``cell_leakage_power`` attribute removed. It compares every
+``timing`` group of each copy with the kit's, byte for byte, and fails on any
+difference. The kit's files are never copied into the repository.
+
+Sign-off reads a macro's Liberty from its ``[[macro]]`` entry, by role or
+corner name. To point it at the copies, you add to each entry in
+``signoff/pst.toml``::
+
+    [[macro]]
+    name = "fakeram_256x64"
+    lib = { typical = "build/macro_power/fakeram_256x64.lib" }
+    model = ["tb/models/fakeram_256x64.sv"]
+
+and run ``make macro_power`` before sign-off. The kit ships a typical view
+only, and power is taken at the typical corner. ``signoff validate`` accepts
+this entry; a sign-off run with it has not been made.
+
+IR feed points
+==============
+
+The IR analysis feeds each supply net at ``[power] sources``. The block's M7
+straps are its supply pins, and the chip's M8 straps cross them. The
+hand-off notes give no M8 positions, so the chip's M8 is taken as one VDD and
+one VSS strap every 21.6 um, VDD centred 5.4 um above the die's lower edge and
+VSS 16.2 um above it, each 10.8 um from the other. A feed point lies on each
+M7 strap where an M8 strap of the same net crosses it.
+
+``ir_sources.tcl`` reads the M7 straps from the database, fails when a net
+has none or when a strap meets no M8 strap, and writes
+``build/measure/ir_sources.toml``. The file holds a ``[power]`` table with
+``sources.VDD`` and ``sources.VSS``, and sign-off reads it when
+``signoff/pst.toml`` includes it beside the limits::
+
+    include = ["signoff/pst.limits.toml", "signoff/pst_ir_sources.toml"]
+
+where ``signoff/pst_ir_sources.toml`` is the generated file, committed with
+the line that names its generator.
+
+Idle and full-load power
+========================
+
+``make measure-power`` runs ``scripts/measure/power.py``. It writes the
+database's netlist without fill, decap and taps, writes cell models from the
+kit's typical Liberty (the clock gates as latch models), and builds the bench
+``tb/pst_tb.sv`` on the netlist with Verilator, inside
+``scripts/measure/power_top.sv``. The SRAMs are simulated by
+``scripts/measure/power_sram.sv``, which holds the read data while the chip
+enable is low, as a macro does (the bench's own models drive random data
+then). The bench runs ``idle`` (packets, no grant) and ``workload``
+(back-to-back bursts) must each pass on the netlist first.
+
+Verilator's SAIF counts from time zero, whenever it is opened. Each run is
+therefore dumped twice, stopped at the first and at the last cycle of the
+bench's power window (the cycles that the bench reports as ``idle_start_ns``
+to ``idle_end_ns`` and ``load_start_ns`` to ``load_end_ns``), and the
+difference of the two dumps is the window's activity of every pin.
+
+``power.tcl`` then reads the database at the typical corner with
+``constraints/pst_func.sdc``, annotates each run's activity with
+``read_saif``, and fails when fewer than 95% of the pins are annotated. It
+sums ``instance_power`` over every instance but the macros. The simulation
+has no delays, so glitches are not counted. The figure is the idle power as
+a share of the full-load power. The build takes about 15 minutes and the
+runs about 5 more.

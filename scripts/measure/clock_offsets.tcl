@@ -1,0 +1,105 @@
+# Scheduled clk_dsp offsets
+
+set ::measure clock_offsets
+source [file join [file dirname [info script]] clock_latency.tcl]
+set offset_limit $::env(MEASURE_OFFSET_LIMIT)
+
+# Find the worst setup slack of clk_dsp paths from or to some pins, in ps
+proc served_slack {direction pins} {
+  if {$direction eq "from"} {
+    set ends [find_timing_paths -from $pins -path_delay max -group_path_count 1]
+    set clock_property startpoint_clock
+  } else {
+    set ends [find_timing_paths -to [get_cells -of_objects $pins] -path_delay max -group_path_count 1]
+    set clock_property endpoint_clock
+  }
+  set worst ""
+  foreach end $ends {
+    if {[get_name [get_property $end $clock_property]] eq "clk_dsp"} {
+      set slack [expr {[get_property $end slack]}]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set worst_end $end
+      }
+    }
+  }
+  if {$worst eq ""} {
+    error "$::measure: no clk_dsp path $direction the pins"
+  }
+  puts [format "$::measure:   worst path %s to %s, %.1f ps" \
+    [get_full_name [get_property $worst_end startpoint]] [get_full_name [get_property $worst_end endpoint]] $worst]
+  return $worst
+}
+
+# Measure each row
+set table {}
+set failed 0
+foreach row $schedule pins $row_pins {
+  lassign $row pattern planned direction path
+  puts "$::measure: row $pattern, $direction, $path"
+  set offsets {}
+  set arrivals {}
+  foreach pin $pins {
+    set late [clock_arrival $pin max]
+    set early [clock_arrival $pin min]
+    if {$late eq "" || $early eq ""} {
+      error "$::measure: no propagated clk_dsp arrival at [get_full_name $pin]"
+    }
+    lappend arrivals [list $pin $late $early]
+    set offset [expr {$late - $port_arrival - $mean}]
+    lappend offsets $offset
+    if {[llength $pins] <= 32} {
+      puts [format "$::measure:   %+7.1f ps  %s" $offset [get_full_name $pin]]
+    }
+    if {abs($offset) > $offset_limit} {
+      puts [format "$::measure:   FAIL %s offset %+.1f ps" [get_full_name $pin] $offset]
+      incr failed
+    }
+  }
+  set offsets [lsort -real $offsets]
+  set low [lindex $offsets 0]
+  set high [lindex $offsets end]
+  puts [format "$::measure:   %d pins, offsets %+.1f to %+.1f ps, planned %s" [llength $pins] $low $high $planned]
+
+  # Time the served path as built
+  set with [served_slack $direction $pins]
+
+  # Time it again with each pin at its own latency, then at the mean
+  # A pin with a set latency is an ideal clock pin and loses its clock
+  # reconvergence credit, so only these two compare the offset alone.
+  foreach arrival $arrivals {
+    lassign $arrival pin late early
+    set_clock_latency -max $late $pin
+    set_clock_latency -min $early $pin
+  }
+  set ideal [served_slack $direction $pins]
+  set_clock_latency -max [expr {$mean + $port_arrival}] $pins
+  set_clock_latency -min [expr {$early_mean + $port_arrival}] $pins
+  set without [served_slack $direction $pins]
+  unset_clock_latency $pins
+  lappend table [list $pattern [format "%+.0f to %+.0f" $low $high] $path [format "%.1f" $with] \
+    [format "%.1f" $ideal] [format "%.1f" $without]]
+}
+
+# Print the table for the specification
+puts "$::measure: setup slack in ps at the slow corner: as built, with the pins at their own latencies as ideal clocks, and at the mean"
+set widths {0 0 0 0 0 0}
+set heading {sinks {offset (ps)} path {slack with} {with, ideal} {slack without}}
+foreach line [concat [list $heading] $table] {
+  set widths [lmap width $widths field $line {expr {max($width, [string length $field])}}]
+}
+set rule [join [lmap width $widths {string repeat = $width}]]
+puts $rule
+puts [string trimright [join [lmap width $widths field $heading {format "%-${width}s" $field}]]]
+puts $rule
+foreach line $table {
+  puts [string trimright [join [lmap width $widths field $line {format "%-${width}s" $field}]]]
+}
+puts $rule
+
+puts "$::measure: FIGURE scheduled_offset_rows [llength $table] (each offset within +/-$offset_limit ps)"
+if {$failed} {
+  puts "$::measure: FAIL $failed pins outside +/-$offset_limit ps"
+  exit 1
+}
+puts "$::measure: PASS"

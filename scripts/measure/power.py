@@ -1,0 +1,237 @@
+#!/usr/bin/env python3
+"""Idle and full-load activity on the netlist"""
+
+import argparse
+import os
+import re
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+HERE = Path(__file__).resolve().parent
+ROOT = HERE.parents[1]
+LIBRARY = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+GROUPS = {"SEQ": "220123", "SIMPLE": "211120", "AO": "211120", "OA": "211120", "INVBUF": "220122"}
+FLAVOURS = {"L": "LVT", "R": "RVT", "SL": "SLVT"}
+RUNS = {"idle": "idle", "workload": "load"}
+SET_WINDOW_FIRST = 11
+SET_WINDOW_LAST = 12
+PERIOD_NS = 0.888889
+SCOPE = "power_top/bench/dut"
+
+
+def fail(message):
+    print(f"power: FAIL {message}", flush=True)
+    sys.exit(1)
+
+
+def run(command, log, cwd=None, timeout=7200):
+    started = time.time()
+    with open(log, "w") as stream:
+        result = subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, cwd=cwd, timeout=timeout)
+    if result.returncode:
+        print(Path(log).read_text()[-3000:])
+        fail(f"{Path(command[0]).name} stopped with {result.returncode}, see {log}")
+    print(f"power:   {time.time() - started:.0f} s", flush=True)
+
+
+def openroad(script, log, extra):
+    environment = dict(os.environ, **extra)
+    started = time.time()
+    with open(log, "w") as stream:
+        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(script)],
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
+        for line in process.stdout:
+            stream.write(line)
+            if line.startswith("power:"):
+                print(line, end="", flush=True)
+        process.wait()
+    print(f"power:   {time.time() - started:.0f} s", flush=True)
+    return process.returncode
+
+
+def rename_clashing_nets(netlist):
+    """Rename wires that share a name with an instance, which Verilator refuses; return their number."""
+    text = Path(netlist).read_text()
+    instances = set(re.findall(r"^\s*\w+\s+(\\?\S+)\s*\(\.", text, flags=re.M))
+    wires = set(re.findall(r"^\s*wire\s+(\\?\S+)\s*;", text, flags=re.M))
+    clashes = instances & wires
+    if any(name.startswith("\\") for name in clashes):
+        fail(f"escaped names clash: {sorted(clashes)[:3]}")
+    if not clashes:
+        return 0
+    pattern = re.compile(r"(?<![\w$\\.])(" + "|".join(re.escape(name) for name in clashes) + r")(?![\w$\[])")
+    lines = []
+    for line in text.splitlines(keepends=True):
+        if re.match(r"\s*(wire\b|assign\b|\.)", line):
+            line = pattern.sub(r"\1_net", line)
+        elif re.match(r"\s*\w+\s+\S+\s*\(\.", line):
+            head, _, tail = line.partition("(")
+            line = head + "(" + pattern.sub(r"\1_net", tail)
+        lines.append(line)
+    Path(netlist).write_text("".join(lines))
+    return len(clashes)
+
+
+def cell_kinds(netlist):
+    text = Path(netlist).read_text()
+    return sorted(set(re.findall(r"^\s*(\w+_ASAP7_75t_\w+)\s", text, flags=re.M)))
+
+
+def window(run_name):
+    """The bench's power window of a run, in clk_dsp cycles."""
+    words = []
+    for line in (ROOT / "tests/cases" / run_name / "settings.mem").read_text().splitlines():
+        line = line.split("//")[0].strip()
+        words += [int(word, 16) for word in line.split()]
+    first, last = words[SET_WINDOW_FIRST], words[SET_WINDOW_LAST]
+    if not 0 < first < last:
+        fail(f"tests/cases/{run_name} has no power window")
+    return first, last
+
+
+def difference(early, late, output):
+    """Write the activity between two dumps of one run, inside SCOPE only, as a SAIF file; return the number of nets."""
+    net = re.compile(r"^(\s*)\((\S+) \(T0 (\d+)\) \(T1 (\d+)\) \(TZ (\d+)\) \(TX (\d+)\) \(TB (\d+)\) \(TC (\d+)\)\)$")
+    duration = re.compile(r"^\(DURATION (\d+)\)$")
+    instance = re.compile(r"^\s*\(INSTANCE (\S+)$")
+    scope = SCOPE.split("/")
+    frames = []
+    nets = 0
+    with open(early) as first, open(late) as second, open(output, "w") as stream:
+        for number, (before, after) in enumerate(zip(first, second), 1):
+            before, after = before.rstrip("\n"), after.rstrip("\n")
+            names = [name for name, _ in frames if name]
+            inside = names[:len(scope)] == scope
+            old, new = net.match(before), net.match(after)
+            if old and new and old[2] == new[2]:
+                if frames and frames[-1][1]:
+                    counts = [int(b) - int(a) for a, b in zip(old.groups()[2:], new.groups()[2:])]
+                    if min(counts) < 0:
+                        fail(f"{new[2]} counts less at the end than at the start, line {number}")
+                    stream.write(f"{new[1]}({new[2]} (T0 {counts[0]}) (T1 {counts[1]}) (TZ {counts[2]}) (TX {counts[3]}) "
+                                 f"(TB {counts[4]}) (TC {counts[5]}))\n")
+                    nets += 1
+            elif not frames and duration.match(before) and duration.match(after):
+                stream.write(f"(DURATION {int(duration.match(after)[1]) - int(duration.match(before)[1])})\n")
+            elif before != after:
+                fail(f"{early} and {late} differ in structure at line {number}")
+            elif instance.match(after):
+                path = names + [instance.match(after)[1]]
+                frames.append((path[-1], path[:len(scope)] == scope[:len(path)]))
+                if frames[-1][1]:
+                    stream.write(after + "\n")
+            elif after.strip() == "(NET":
+                frames.append(("", inside))
+                if inside:
+                    stream.write(after + "\n")
+            elif after.strip() == ")" and frames:
+                if frames.pop()[1]:
+                    stream.write(after + "\n")
+            elif not frames:
+                stream.write(after + "\n")
+            else:
+                fail(f"{late} has an unexpected line {number}: {after}")
+        if first.readline() or second.readline() or frames:
+            fail(f"{early} and {late} differ in length or end inside a scope")
+    return nets
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Simulate the idle and workload runs on a database's netlist and compare power.")
+    parser.add_argument("--work", default=str(ROOT / "build/measure/power"), help="scratch folder")
+    arguments = parser.parse_args()
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    database = os.environ.get("MEASURE_ODB", "")
+    print(f"power: database {database}", flush=True)
+    if not Path(database).exists():
+        fail(f"{database} does not exist")
+
+    # Write the netlist without fill, decap and taps
+    print("power: writing the netlist", flush=True)
+    netlist = work / "pst.v"
+    status = openroad(HERE / "power_netlist.tcl", work / "netlist.log", {"MEASURE_NETLIST": str(netlist)})
+    if status:
+        fail(f"the netlist was not written, see {work / 'netlist.log'}")
+
+    renamed = rename_clashing_nets(netlist)
+    print(f"power: {renamed} nets renamed where an instance has their name", flush=True)
+
+    # Write cell models from the typical Liberty, clock gates by hand
+    kinds = cell_kinds(netlist)
+    flavours = sorted({kind.rsplit("_", 1)[1] for kind in kinds})
+    script = []
+    for flavour in flavours:
+        for group, date in GROUPS.items():
+            name = LIBRARY / f"asap7sc7p5t_{group}_{FLAVOURS[flavour]}_TT_nldm_{date}.lib"
+            script.append(f"read_liberty -ignore_miss_func {name if name.exists() else str(name) + '.gz'}")
+    script.append(f"write_verilog -noattr {work / 'cells.v'}")
+    (work / "cells.ys").write_text("\n".join(script) + "\n")
+    print(f"power: writing models of {len(kinds)} cell kinds", flush=True)
+    run(["yosys", "-q", "-s", str(work / "cells.ys")], work / "cells.log")
+    gates = []
+    for kind in kinds:
+        if kind.startswith("ICG"):
+            gates += [f"module {kind} (input CLK, input ENA, input SE, output GCLK);",
+                      "  reg open;",
+                      "  always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;",
+                      "  assign GCLK = CLK & open;",
+                      "endmodule"]
+    (work / "clock_gates.v").write_text("\n".join(gates) + "\n")
+    defined = set(re.findall(r"^module\s+(\w+)", (work / "cells.v").read_text() + "\n".join(gates), flags=re.M))
+    missing = [kind for kind in kinds if kind not in defined]
+    if missing:
+        fail(f"no model for {', '.join(missing[:5])}")
+
+    # Build the bench on the netlist
+    print("power: building the bench on the netlist", flush=True)
+    sources = [ROOT / "rtl/pst_pkg.sv", work / "cells.v", work / "clock_gates.v", HERE / "power_sram.sv", netlist,
+               ROOT / "tb/pst_tb.sv", HERE / "power_top.sv"]
+    # Trace names that begin with an underscore, as most cell and net names here do, and compile the
+    # once-only code without optimization, which shortens the build to minutes
+    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
+         "-Wno-style", "-j", "4", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "--top-module", "power_top",
+         "-Mdir", str(work / "bench"), "-o", "sim"] + [str(source) for source in sources], work / "build.log")
+
+    # Check each run on the netlist, then dump it to the start and to the end of its window
+    activity = {}
+    for run_name, figure in RUNS.items():
+        print(f"power: simulating {run_name} on the netlist", flush=True)
+        log = work / f"{run_name}.log"
+        run([str(work / "bench/sim"), f"+test={run_name}", f"+period_ns={PERIOD_NS}"], log, cwd=ROOT)
+        lines = log.read_text().splitlines()
+        if "BENCH PASS" not in lines or any("BENCH FAIL" in line for line in lines):
+            fail(f"the {run_name} run did not pass on the netlist, see {log}")
+        first, last = window(run_name)
+        dumps = []
+        for cycle in (first, last):
+            saif = work / f"{run_name}_{cycle}.saif"
+            print(f"power: dumping {run_name} to cycle {cycle}", flush=True)
+            log = work / f"{run_name}_{cycle}.log"
+            saif.unlink(missing_ok=True)
+            run([str(work / "bench/sim"), f"+test={run_name}", f"+period_ns={PERIOD_NS}", f"+power_file={saif}",
+                 f"+power_stop_ps={round(cycle * PERIOD_NS * 1000)}"], log, cwd=ROOT)
+            lines = log.read_text().splitlines()
+            if not any(line.startswith("power: stopped") for line in lines) or not saif.exists():
+                fail(f"the {run_name} run ended before cycle {cycle}, see {log}")
+            if any("ERROR" in line or "BENCH FAIL" in line for line in lines):
+                fail(f"the {run_name} run failed before cycle {cycle}, see {log}")
+            dumps.append(saif)
+        activity[figure] = work / f"{run_name}.saif"
+        nets = difference(*dumps, activity[figure])
+        for dump in dumps:
+            dump.unlink()
+        print(f"power: {run_name} activity over cycles {first} to {last}, {nets} nets, in {activity[figure]}", flush=True)
+
+    # Compare the power of the two runs
+    print("power: power at the typical corner", flush=True)
+    status = openroad(HERE / "power.tcl", work / "power.log",
+                      {"MEASURE_SAIF_IDLE": str(activity["idle"]), "MEASURE_SAIF_LOAD": str(activity["load"]),
+                       "MEASURE_SAIF_SCOPE": SCOPE})
+    sys.exit(1 if status else 0)
+
+
+if __name__ == "__main__":
+    main()
