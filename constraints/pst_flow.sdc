@@ -17,7 +17,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # clock schedule in the specification gives, so the read paths gain the
 # offset. Before the tree the offset is modelled here.
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set_clock_latency -80 [get_pins */u_macro/clk]
+  set sram_clocks [get_pins *u_macro/clk]
+  if {[llength $sram_clocks] != 16} {
+    error "pst_flow.sdc: [llength $sram_clocks] SRAM clock pins found, not 16"
+  }
+  set_clock_latency -80 $sram_clocks
 }
 
 # The clock muxes pass either clk_scan or a functional clock, so the two never meet on a register

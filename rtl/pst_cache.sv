@@ -52,6 +52,9 @@ module pst_cache (
   // write buffer
   logic        buffer_full;
   logic [9:0]  buffer_source;
+  logic        buffer_packet;
+  logic [1:0]  buffer_field;
+  logic [3:0]  buffer_row_valid;
   logic [2:0]  buffer_mask;
   logic [63:0] buffer_u;
   logic [63:0] buffer_d;
@@ -68,27 +71,39 @@ module pst_cache (
 
   // fixed priority arbitration
   logic context_pending;
+  logic context_select;
   logic context_take;
   logic memory_read;
   logic lookup_busy;
   logic drain;
   logic buffer_free;
+  logic writeback_select;
   logic writeback_take;
+  logic packet_read_select;
   logic packet_read_take;
+  logic packet_write_select;
   logic packet_write_take;
   logic scrub_take;
 
-  // Accept only in cycles whose end has a clock edge, because the
-  // requesters run on the free clock and drop a request once accepted.
-  assign context_take = context_request & clock_enable & ~grant_valid & ~context_pending;
-  assign memory_read = grant_valid | (context_take & ~context_default);
-  assign lookup_busy = grant_valid | context_take;
+  // Arbitrate as if the clock runs. The gated clock has no edge in a cycle
+  // without clock_enable, so its registers and macros ignore the choice
+  // made then, and clock_enable stays off the lookup of the valid bits.
+  assign context_select = context_request & ~grant_valid & ~context_pending;
+  assign memory_read = grant_valid | (context_select & ~context_default);
+  assign lookup_busy = grant_valid | context_select;
   assign drain = buffer_full & ~memory_read;
   assign buffer_free = ~buffer_full | drain;
-  assign writeback_take = writeback_request & clock_enable & buffer_free;
-  assign packet_read_take = packet_request & ~packet_write & clock_enable & ~lookup_busy & ~drain;
-  assign packet_write_take = packet_request & packet_write & clock_enable & ~lookup_busy & buffer_free & ~writeback_take;
-  assign scrub_take = scrub_active & ~lookup_busy & ~drain & ~(packet_request & clock_enable);
+  assign writeback_select = writeback_request & buffer_free;
+  assign packet_read_select = packet_request & ~packet_write & ~lookup_busy & ~drain;
+  assign packet_write_select = packet_request & packet_write & ~lookup_busy & buffer_free & ~writeback_select;
+  assign scrub_take = scrub_active & ~lookup_busy & ~drain & ~packet_request;
+
+  // Accept only in cycles whose end has a clock edge, because the
+  // requesters and the valid bits run on the free clock.
+  assign context_take = context_select & clock_enable;
+  assign writeback_take = writeback_select & clock_enable;
+  assign packet_read_take = packet_read_select & clock_enable;
+  assign packet_write_take = packet_write_select & clock_enable;
 
   assign context_accept = context_take;
   assign writeback_accept = writeback_take;
@@ -105,7 +120,7 @@ module pst_cache (
   always_comb begin
     if (grant_valid) begin
       lookup_source = grant_source;
-    end else if (context_take) begin
+    end else if (context_select) begin
       lookup_source = context_source;
     end else begin
       lookup_source = packet_entry;
@@ -131,9 +146,9 @@ module pst_cache (
     for (int b = 0; b < 4; b++) begin
       bank_read[b] = lookup_source[1:0] == 2'(b);
       bank_drain[b] = drain & (buffer_source[1:0] == 2'(b));
-      u_enable[b] = (bank_read[b] & (memory_read | (packet_read_take & (packet_field == 2'd0)))) | (bank_drain[b] & buffer_mask[0]);
-      d_enable[b] = (bank_read[b] & (memory_read | (packet_read_take & (packet_field == 2'd1)))) | (bank_drain[b] & buffer_mask[1]);
-      tq_enable[b] = (bank_read[b] & (memory_read | (packet_read_take & (packet_field == 2'd2)))) | (bank_drain[b] & buffer_mask[2]) | scrub_take;
+      u_enable[b] = (bank_read[b] & (memory_read | (packet_read_select & (packet_field == 2'd0)))) | (bank_drain[b] & buffer_mask[0]);
+      d_enable[b] = (bank_read[b] & (memory_read | (packet_read_select & (packet_field == 2'd1)))) | (bank_drain[b] & buffer_mask[1]);
+      tq_enable[b] = (bank_read[b] & (memory_read | (packet_read_select & (packet_field == 2'd2)))) | (bank_drain[b] & buffer_mask[2]) | scrub_take;
     end
   end
 
@@ -181,12 +196,12 @@ module pst_cache (
   logic        g2_context;
   logic [9:0]  g2_source;
   logic [23:0] g2_time;
-  logic        g2_entry_valid;
-  logic        g2_stale;
+  logic [3:0]  g2_row_valid;
+  logic [3:0]  g2_row_stale;
+  logic        g2_default;
   logic [2:0]  g2_hit;
   logic [1:0]  g2_field;
   logic [7:0]  g2_scrub_row;
-  logic [3:0]  g2_scrub_valid;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -196,8 +211,8 @@ module pst_cache (
       g2_scrub <= 1'b0;
     end else begin
       g2_valid <= lookup_busy;
-      g2_packet_read <= packet_read_take;
-      g2_packet_write <= packet_write_take;
+      g2_packet_read <= packet_read_select;
+      g2_packet_write <= packet_write_select;
       g2_scrub <= scrub_take;
     end
   end
@@ -206,13 +221,21 @@ module pst_cache (
     g2_context <= ~grant_valid;
     g2_source <= lookup_source;
     g2_time <= grant_valid ? grant_time : context_time;
-    g2_entry_valid <= row_valid[lookup_source[1:0]] & ~(context_take & context_default);
-    g2_stale <= row_stale[lookup_source[1:0]];
+    g2_row_valid <= row_valid;
+    g2_row_stale <= row_stale;
+    g2_default <= context_select & context_default;
     g2_hit <= lookup_hit;
     g2_field <= packet_field;
     g2_scrub_row <= scrub_row;
-    g2_scrub_valid <= row_valid;
   end
+
+  // G2: pick the bank's valid and age-saturated bits
+  // The bank is chosen after the G1 register, so that G1 ends at the row lookup.
+  logic g2_entry_valid;
+  logic g2_stale;
+
+  assign g2_entry_valid = g2_row_valid[g2_source[1:0]] & ~g2_default;
+  assign g2_stale = g2_row_stale[g2_source[1:0]];
 
   // G2: forward and default
   logic [63:0] field_u;
@@ -273,7 +296,7 @@ module pst_cache (
   always_ff @(posedge clk) begin
     if (rst) begin
       context_pending <= 1'b0;
-    end else if (context_take) begin
+    end else if (context_select) begin
       context_pending <= 1'b1;
     end else if (context_valid) begin
       context_pending <= 1'b0;
@@ -321,21 +344,20 @@ module pst_cache (
   end
 
   // write buffer fill
-  logic [2:0] packet_mask;
-
+  // A packet write keeps the valid bits of its row, and the mask is formed
+  // from them after the register, so that G1 ends at the row lookup.
   always_comb begin
-    packet_mask = 3'b000;
-    packet_mask[packet_field] = 1'b1;
-    // defaults for an invalid entry
-    if (!row_valid[lookup_source[1:0]]) begin
-      packet_mask = 3'b111;
+    buffer_mask = 3'b111;
+    if (buffer_packet && buffer_row_valid[buffer_source[1:0]]) begin
+      buffer_mask = 3'b000;
+      buffer_mask[buffer_field] = 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       buffer_full <= 1'b0;
-    end else if (writeback_take | packet_write_take) begin
+    end else if (writeback_select | packet_write_select) begin
       buffer_full <= 1'b1;
     end else if (drain) begin
       buffer_full <= 1'b0;
@@ -343,15 +365,17 @@ module pst_cache (
   end
 
   always_ff @(posedge clk) begin
-    if (writeback_take) begin
+    if (writeback_select) begin
       buffer_source <= writeback_source;
-      buffer_mask <= 3'b111;
+      buffer_packet <= 1'b0;
       buffer_u <= writeback_u;
       buffer_d <= writeback_d;
       buffer_tq <= writeback_tq;
-    end else if (packet_write_take) begin
+    end else if (packet_write_select) begin
       buffer_source <= packet_entry;
-      buffer_mask <= packet_mask;
+      buffer_packet <= 1'b1;
+      buffer_field <= packet_field;
+      buffer_row_valid <= row_valid;
       buffer_u <= (packet_field == 2'd0) ? packet_data : IDENTITY_U;
       buffer_d <= (packet_field == 2'd1) ? packet_data : 64'd0;
       buffer_tq <= (packet_field == 2'd2) ? packet_data[31:0] : 32'd0;
@@ -392,7 +416,7 @@ module pst_cache (
       buffered = buffer_full && buffer_source == {g2_scrub_row, 2'(b)};
       t_last = (buffered && buffer_mask[2]) ? buffer_tq[31:8] : read_tq[b][31:8];
       elapsed = {scrub_quarter, 22'd0} - t_last;
-      scrub_mark[b] = g2_scrub & clock_enable & (g2_scrub_valid[b] | buffered) & elapsed[23] & (elapsed[22:0] != 23'd0);
+      scrub_mark[b] = g2_scrub & clock_enable & (g2_row_valid[b] | buffered) & elapsed[23] & (elapsed[22:0] != 23'd0);
     end
   end
 

@@ -44,8 +44,8 @@ module pst_coef (
   logic             send_refined;
   logic             send_reply;
   logic             send;
-  logic [63:0]      unitary;
-  logic [111:0]     unitary_terms;
+  logic [111:0]     grant_terms;
+  logic [111:0]     coarse_terms;
   logic [111:0]     refined_terms;
   logic [111:0]     reply_terms;
 
@@ -67,6 +67,20 @@ module pst_coef (
       return shifted[13:0];
     end
     return shifted[15] ? 14'h2000 : 14'h1fff;
+  endfunction
+
+  // Expand a unitary pair
+  function automatic logic [111:0] expand(input logic [63:0] unitary);
+    return {
+      narrow_negated(unitary[31:16]),
+      unitary[15:2],
+      unitary[63:50],
+      unitary[47:34],
+      unitary[63:50],
+      narrow_negated(unitary[47:32]),
+      unitary[31:18],
+      unitary[15:2]
+    };
   endfunction
 
   // Hold types 1 and 2 until sent
@@ -135,19 +149,10 @@ module pst_coef (
   assign send_reply = ~grant_result_valid & ~coarse_pending & ~refined_pending & (count != 4'd0);
   assign send = send_grant | send_coarse | send_refined | send_reply;
 
-  // Expand a unitary pair
-  assign unitary = grant_result_valid ? grant_result_matrix : coarse_matrix;
-
-  assign unitary_terms = {
-    narrow_negated(unitary[31:16]),
-    unitary[15:2],
-    unitary[63:50],
-    unitary[47:34],
-    unitary[63:50],
-    narrow_negated(unitary[47:32]),
-    unitary[31:18],
-    unitary[15:2]
-  };
+  // Expand both unitary pairs
+  // Each source has its own expansion, so the late grant valid only picks one.
+  assign grant_terms = expand(grant_result_matrix);
+  assign coarse_terms = expand(coarse_matrix);
 
   // Narrow the loop matrix
   for (genvar k = 0; k < 8; k++) begin : g_refined
@@ -168,10 +173,14 @@ module pst_coef (
 
   always_ff @(posedge clk) begin
     if (send) begin
-      if (send_grant | send_coarse) begin
-        coef_data <= unitary_terms;
-        coef_type <= send_grant ? COEF_EXTRAPOLATED : COEF_COARSE;
-        coef_source <= send_grant ? grant_result_source : coarse_pending_source;
+      if (send_grant) begin
+        coef_data <= grant_terms;
+        coef_type <= COEF_EXTRAPOLATED;
+        coef_source <= grant_result_source;
+      end else if (send_coarse) begin
+        coef_data <= coarse_terms;
+        coef_type <= COEF_COARSE;
+        coef_source <= coarse_pending_source;
       end else if (send_refined) begin
         coef_data <= refined_terms;
         coef_type <= COEF_REFINED;

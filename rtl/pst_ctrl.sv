@@ -163,9 +163,12 @@ module pst_ctrl (
   assign context_finish = context_valid & ((context_state == CONTEXT_REQUEST) | (context_state == CONTEXT_PENDING));
   assign capture = context_finish & ~context_stale & ~burst_start;
 
+  // The request is a register kept equal to the REQUEST state, so that the
+  // cache's arbitration and valid-bit lookup start from a flop.
   always_ff @(posedge clk) begin
     if (rst) begin
       context_state <= CONTEXT_IDLE;
+      context_request <= 1'b0;
       context_stale <= 1'b0;
     end else begin
       case (context_state)
@@ -177,16 +180,19 @@ module pst_ctrl (
         CONTEXT_WAIT: begin
           if (~burst_start & ~loop_active & ~writeback_pending) begin
             context_state <= CONTEXT_REQUEST;
+            context_request <= 1'b1;
           end
         end
         CONTEXT_REQUEST,
         CONTEXT_PENDING: begin
           if (context_finish) begin
             context_state <= capture ? CONTEXT_READY : CONTEXT_WAIT;
+            context_request <= 1'b0;
             context_stale <= 1'b0;
           end else begin
             if (context_accept) begin
               context_state <= CONTEXT_PENDING;
+              context_request <= 1'b0;
             end
             if (burst_start) begin
               context_stale <= 1'b1;
@@ -201,8 +207,6 @@ module pst_ctrl (
       endcase
     end
   end
-
-  assign context_request = context_state == CONTEXT_REQUEST;
 
   always_ff @(posedge clk) begin
     if (context_state == CONTEXT_WAIT) begin

@@ -91,30 +91,40 @@ module pst_extrap (
 
   assign age_context = valid_at[3] & context_at[3];
 
-  // G3: reduce age to 16 bits
-  logic [22:0] age_kept;
+  // G3: reduce the unsaturated age to 16 bits
+  logic [21:0] age_kept;
 
   always_comb begin
-    age_kept = age;
-    for (int i = 0; i < 7; i++) begin
-      if ((age >> (i + 16)) != 23'd0) begin
+    age_kept = g3_age[21:0];
+    for (int i = 0; i < 6; i++) begin
+      if ((g3_age[21:0] >> (i + 16)) != 22'd0) begin
         age_kept[i] = 1'b0;
       end
     end
   end
 
   // G3: drift product rows
+  // The saturated and invalid cases pick their product after the rows,
+  // which keeps the saturation off the wide multiplicand fanout.
+  logic age_saturated;
+  logic product_normal;
+  logic product_saturated;
   logic [38:0] g4_sum [0:3];
   logic [38:0] g4_carry [0:3];
   logic [63:0] g4_u;
 
+  assign age_saturated = g3_stale | g3_age[23] | g3_age[22];
+  assign product_normal = g3_entry_valid & ~age_saturated;
+  assign product_saturated = g3_entry_valid & age_saturated;
+
   for (genvar k = 0; k < 4; k++) begin : g_drift
     logic [38:0] sum;
     logic [38:0] carry;
+    logic [38:0] saturated;
 
     pst_extrap_multiplier #(
       .MULTIPLIER_WIDTH   (16),
-      .MULTIPLICAND_WIDTH (24),
+      .MULTIPLICAND_WIDTH (23),
       .WIDTH              (39)
     ) u_product (
       .multiplier   (g3_d[16*k +: 16]),
@@ -123,9 +133,12 @@ module pst_extrap (
       .carry        (carry)
     );
 
+    // D * 2^22
+    assign saturated = {g3_d[16*k+15], g3_d[16*k +: 16], 22'd0};
+
     always_ff @(posedge clk) begin
-      g4_sum[k] <= sum;
-      g4_carry[k] <= carry;
+      g4_sum[k] <= ({39{product_normal}} & sum) | ({39{product_saturated}} & saturated);
+      g4_carry[k] <= {39{product_normal}} & carry;
     end
   end
 
@@ -133,39 +146,43 @@ module pst_extrap (
     g4_u <= g3_u;
   end
 
-  // G4: scale to Q1.14
-  logic signed [38:0] g5_scaled [0:3];
+  // G4: carry, shift by the upper two bits of the drift scale
+  logic signed [38:0] g5_shifted [0:3];
+  logic [1:0] g5_scale_low;
   logic [63:0] g5_u;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      g5_scaled[k] <= $signed(g4_sum[k] + g4_carry[k]) >>> drift_scale;
+      g5_shifted[k] <= $signed(g4_sum[k] + g4_carry[k]) >>> {drift_scale[3:2], 2'b00};
     end
+    g5_scale_low <= drift_scale[1:0];
     g5_u <= g4_u;
   end
 
-  // G5: add drift, saturate
+  // G5: finish the shift, add drift, saturate
   logic signed [14:0] raw [0:3];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [17:0] delta;
+      logic signed [38:0] scaled;
       logic signed [18:0] total;
+      logic beyond_above;
+      logic beyond_below;
       logic above;
       logic below;
 
-      // Clamp the delta to 18 bits; beyond 2^17 the sum saturates either way.
-      if (g5_scaled[k] > 39'sd131071) begin
-        delta = 18'sd131071;
-      end else if (g5_scaled[k] < -39'sd131072) begin
-        delta = -18'sd131072;
-      end else begin
-        delta = g5_scaled[k][17:0];
-      end
-      total = 19'($signed(g5_u[16*k +: 16])) + 19'(delta);
+      // A delta beyond 18 bits saturates the sum either way, so test it beside the add.
+      scaled = g5_shifted[k] >>> g5_scale_low;
+      beyond_above = !scaled[38] && (scaled[37:17] != 21'd0);
+      beyond_below = scaled[38] && (scaled[37:17] != 21'h1F_FFFF);
+      total = 19'($signed(g5_u[16*k +: 16])) + 19'($signed(scaled[17:0]));
       above = !total[18] && (total[17:14] != 4'd0);
       below = total[18] && ((total[17:14] != 4'hF) || (total[13:0] == 14'd0));
-      if (above) begin
+      if (beyond_above) begin
+        raw[k] = PART_LIMIT;
+      end else if (beyond_below) begin
+        raw[k] = -PART_LIMIT;
+      end else if (above) begin
         raw[k] = PART_LIMIT;
       end else if (below) begin
         raw[k] = -PART_LIMIT;
@@ -218,9 +235,8 @@ module pst_extrap (
   logic [29:0] norm_sum;
   logic [29:0] norm_carry;
   logic [29:11] norm;
-  logic [29:11] norm_clamped;
+  logic [3:0] lead;
   logic shift;
-  logic [16:0] norm_mantissa;
 
   always_ff @(posedge clk) begin
     g7_square_rows <= '{square_sum[0], square_carry[0], square_sum[1], square_carry[1]};
@@ -238,12 +254,17 @@ module pst_extrap (
 
   // Drop the bits below 2^-17, they never reach the mantissa.
   assign norm = 19'((norm_sum + norm_carry) >> 11);
-  assign norm_clamped = (norm[29:26] == 4'd0) ? 19'h0_8000 : norm;
-  assign shift = norm_clamped[29:28] == 2'd0;
-  assign norm_mantissa = shift ? norm_clamped[27:11] : norm_clamped[29:13];
+
+  // leading one of n at 2^29 down to 2^26
+  assign lead[3] = norm[29];
+  assign lead[2] = !norm[29] && norm[28];
+  assign lead[1] = norm[29:28] == 2'b00 && norm[27];
+  assign lead[0] = norm[29:27] == 3'b000 && norm[26];
+  assign shift = norm[29:28] == 2'b00;
 
   // G8: seed lookup
-  logic [16:0] g8_mantissa;
+  logic [3:0] g8_lead;
+  logic [28:11] g8_norm;
   logic g8_shift;
   logic signed [14:0] g8_raw [0:3];
   logic [6:0] seed_index;
@@ -253,14 +274,23 @@ module pst_extrap (
   logic [9:0] seed_check;
 
   always_ff @(posedge clk) begin
-    g8_mantissa <= norm_mantissa;
+    g8_lead <= lead;
+    g8_norm <= norm[28:11];
     g8_shift <= shift;
     g8_raw <= g7_raw;
   end
 
-  // octave and six bits of m
-  assign seed_index = g8_mantissa[16] ? {1'b1, g8_mantissa[15:10]} : {1'b0, g8_mantissa[14:9]};
-  assign below_index = g8_mantissa[16] ? g8_mantissa[9:0] : {1'b0, g8_mantissa[8:0]};
+  // Select the octave bit, the six bits after the leading one of M and the
+  // bits below them in one step. A clamped n selects nothing, which is the
+  // index and remainder of M = 2^28.
+  assign seed_index = ({7{g8_lead[3]}} & {1'b1, g8_norm[28:23]})
+                    | ({7{g8_lead[2]}} & {1'b0, g8_norm[27:22]})
+                    | ({7{g8_lead[1]}} & {1'b1, g8_norm[26:21]})
+                    | ({7{g8_lead[0]}} & {1'b0, g8_norm[25:20]});
+  assign below_index = ({10{g8_lead[3]}} & g8_norm[22:13])
+                     | ({10{g8_lead[2]}} & {1'b0, g8_norm[21:13]})
+                     | ({10{g8_lead[1]}} & g8_norm[20:11])
+                     | ({10{g8_lead[0]}} & {1'b0, g8_norm[19:11]});
 
   pst_rsqrt_seed u_seed (
     .index       (seed_index),
@@ -276,13 +306,15 @@ module pst_extrap (
   logic [21:0] g9_correction_carry;
   logic [9:0] g9_seed_check;
 
+  // Negate the product through the Booth digits rather than negate S after the table.
   pst_extrap_multiplier #(
     .MULTIPLIER_WIDTH   (12),
     .MULTIPLICAND_WIDTH (12),
-    .WIDTH              (22)
+    .WIDTH              (22),
+    .NEGATE             (1'b1)
   ) u_correction (
     .multiplier   ({2'b00, below_index}),
-    .multiplicand (-$signed({1'b0, seed_square})),
+    .multiplicand ({1'b0, seed_square}),
     .sum          (correction_sum),
     .carry        (correction_carry)
   );
@@ -330,11 +362,14 @@ module pst_extrap (
   end
 
   // G10: Newton product rows
+  // The rounding term joins the rows here, so that G11 is a single add.
+  // Round by 7/8 LSB for positive and 3/8 LSB for negative parts, which
+  // centres the one-sided Newton and truncation errors.
   logic [36:0] g11_sum [0:3];
   logic [36:0] g11_carry [0:3];
-  logic signed [17:0] g11_scaled [0:3];
 
   for (genvar k = 0; k < 4; k++) begin : g_newton
+    logic [36:0] rows [3];
     logic [36:0] sum;
     logic [36:0] carry;
 
@@ -345,23 +380,31 @@ module pst_extrap (
     ) u_newton (
       .multiplier   (12'(g10_correction)),
       .multiplicand (g10_scaled[k]),
-      .sum          (sum),
-      .carry        (carry)
+      .sum          (rows[0]),
+      .carry        (rows[1])
+    );
+
+    assign rows[2] = (37'(g10_scaled[k]) << 17) + 37'({!g10_scaled[k][17], 2'b11, 16'd0});
+
+    pst_extrap_compress #(
+      .ROWS  (3),
+      .WIDTH (37)
+    ) u_round (
+      .rows  (rows),
+      .sum   (sum),
+      .carry (carry)
     );
 
     always_ff @(posedge clk) begin
       g11_sum[k] <= sum;
       g11_carry[k] <= carry;
-      g11_scaled[k] <= g10_scaled[k];
     end
   end
 
   // G11: add and round
-  // Round by 7/8 LSB for positive and 3/8 LSB for negative parts, which
-  // centres the one-sided Newton and truncation errors.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      result_matrix[16*k +: 16] <= 16'((g11_sum[k] + g11_carry[k] + (37'(g11_scaled[k]) << 17) + 37'({!g11_scaled[k][17], 2'b11, 16'd0})) >> 19);
+      result_matrix[16*k +: 16] <= 16'((g11_sum[k] + g11_carry[k]) >> 19);
     end
   end
 

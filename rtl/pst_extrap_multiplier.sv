@@ -2,7 +2,8 @@
 module pst_extrap_multiplier #(
   parameter int MULTIPLIER_WIDTH = 16,
   parameter int MULTIPLICAND_WIDTH = 17,
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter bit NEGATE = 1'b0
 ) (
   input  logic signed [MULTIPLIER_WIDTH-1:0]   multiplier,
   input  logic signed [MULTIPLICAND_WIDTH-1:0] multiplicand,
@@ -28,19 +29,21 @@ module pst_extrap_multiplier #(
     logic [2:0] digit;
     logic one;
     logic two;
+    logic minus;
 
     assign digit = bits[2*i+2:2*i];
     assign one = digit[0] ^ digit[1];
     assign two = (digit == 3'b100) | (digit == 3'b011);
+    assign minus = digit[2] ^ NEGATE;
 
     // Negative digits take the ones' complement here, the missing one goes into the last row.
-    assign rows[i] = ({WIDTH{digit[2]}} ^ (({WIDTH{one}} & single) | ({WIDTH{two}} & double))) << (2 * i);
+    assign rows[i] = ({WIDTH{minus}} ^ (({WIDTH{one}} & single) | ({WIDTH{two}} & double))) << (2 * i);
   end
 
   always_comb begin
     negative = '0;
     for (int i = 0; i < DIGITS; i++) begin
-      negative[2*i] = bits[2*i+2];
+      negative[2*i] = bits[2*i+2] ^ NEGATE;
     end
   end
 

@@ -69,6 +69,9 @@ module pst_stokes_sums (
   end
 
   // products
+  // The product, pair and beat registers load every cycle. Their results
+  // are used only under the valid that follows them, and a held input beat
+  // keeps them still, so a load enable would only add a select to each path.
   for (genvar k = 0; k < 8; k++) begin : gen_symbol
     logic signed [7:0]  xi;
     logic signed [7:0]  xq;
@@ -81,39 +84,33 @@ module pst_stokes_sums (
     assign yq = beat_q[32*k + 24 +: 8];
 
     always_ff @(posedge clk) begin
-      if (input_valid) begin
-        square_xi[k] <= 15'(xi * xi);
-        square_xq[k] <= 15'(xq * xq);
-        square_yi[k] <= 15'(yi * yi);
-        square_yq[k] <= 15'(yq * yq);
-        cross_ii[k] <= xi * yi;
-        cross_qq[k] <= xq * yq;
-        cross_iq[k] <= xi * yq;
-        cross_qi[k] <= xq * yi;
-      end
+      square_xi[k] <= 15'(xi * xi);
+      square_xq[k] <= 15'(xq * xq);
+      square_yi[k] <= 15'(yi * yi);
+      square_yq[k] <= 15'(yq * yq);
+      cross_ii[k] <= xi * yi;
+      cross_qq[k] <= xq * yq;
+      cross_iq[k] <= xi * yq;
+      cross_qi[k] <= xq * yi;
     end
   end
 
   // sums over symbol pairs
   for (genvar j = 0; j < 4; j++) begin : gen_pair
     always_ff @(posedge clk) begin
-      if (product_valid) begin
-        pair_x[j] <= 17'(square_xi[2*j]) + 17'(square_xq[2*j]) + 17'(square_xi[2*j+1]) + 17'(square_xq[2*j+1]);
-        pair_y[j] <= 17'(square_yi[2*j]) + 17'(square_yq[2*j]) + 17'(square_yi[2*j+1]) + 17'(square_yq[2*j+1]);
-        pair_real[j] <= 18'(cross_ii[2*j]) + 18'(cross_qq[2*j]) + 18'(cross_ii[2*j+1]) + 18'(cross_qq[2*j+1]);
-        pair_imag[j] <= 18'(cross_iq[2*j]) - 18'(cross_qi[2*j]) + 18'(cross_iq[2*j+1]) - 18'(cross_qi[2*j+1]);
-      end
+      pair_x[j] <= 17'(square_xi[2*j]) + 17'(square_xq[2*j]) + 17'(square_xi[2*j+1]) + 17'(square_xq[2*j+1]);
+      pair_y[j] <= 17'(square_yi[2*j]) + 17'(square_yq[2*j]) + 17'(square_yi[2*j+1]) + 17'(square_yq[2*j+1]);
+      pair_real[j] <= 18'(cross_ii[2*j]) + 18'(cross_qq[2*j]) + 18'(cross_ii[2*j+1]) + 18'(cross_qq[2*j+1]);
+      pair_imag[j] <= 18'(cross_iq[2*j]) - 18'(cross_qi[2*j]) + 18'(cross_iq[2*j+1]) - 18'(cross_qi[2*j+1]);
     end
   end
 
   // sums over the beat
   always_ff @(posedge clk) begin
-    if (pair_valid) begin
-      beat_x <= 19'(pair_x[0]) + 19'(pair_x[1]) + 19'(pair_x[2]) + 19'(pair_x[3]);
-      beat_y <= 19'(pair_y[0]) + 19'(pair_y[1]) + 19'(pair_y[2]) + 19'(pair_y[3]);
-      beat_real <= 20'(pair_real[0]) + 20'(pair_real[1]) + 20'(pair_real[2]) + 20'(pair_real[3]);
-      beat_imag <= 20'(pair_imag[0]) + 20'(pair_imag[1]) + 20'(pair_imag[2]) + 20'(pair_imag[3]);
-    end
+    beat_x <= 19'(pair_x[0]) + 19'(pair_x[1]) + 19'(pair_x[2]) + 19'(pair_x[3]);
+    beat_y <= 19'(pair_y[0]) + 19'(pair_y[1]) + 19'(pair_y[2]) + 19'(pair_y[3]);
+    beat_real <= 20'(pair_real[0]) + 20'(pair_real[1]) + 20'(pair_real[2]) + 20'(pair_real[3]);
+    beat_imag <= 20'(pair_imag[0]) + 20'(pair_imag[1]) + 20'(pair_imag[2]) + 20'(pair_imag[3]);
   end
 
   // normalization test

@@ -35,7 +35,10 @@ the valid bits with them. ``context_accept``, ``writeback_accept`` and
 ``packet_accept`` are asserted only while ``clock_enable`` (the root gate's
 enable register) is 1, because their requesters run on the free clock and
 drop a request once it is accepted. A request that finds the clock stopped
-raises ``wake`` and is accepted in a later cycle.
+raises ``wake`` and is accepted in a later cycle. The arbitration itself does not look at
+``clock_enable``. In a cycle without it the gated registers and macros see
+no edge, so the choice made then has no effect, and the valid-bit lookup
+does not wait for the enable.
 
 Results
 ~~~~~~~
@@ -64,7 +67,13 @@ fills all three fields. A packet write to a valid entry fills its field
 alone. A packet write to an invalid entry fills its field and the defaults of
 the other two. The valid bit is set and the age-saturated bit cleared when the
 write enters the buffer, and a drain writes the masked fields of one bank in
-one cycle.
+one cycle. For a packet write the buffer keeps the field and the four valid
+bits of the entry's row as they were on entry, and the mask is formed from
+them after the register, so that the cycle of the write ends with the
+lookup of the valid bits.
+
+The lookup of the valid and age-saturated bits in G1 reads the whole row of
+four entries. The entry's own bits are picked from the registered row in G2.
 
 A grant or context read compares its entry with the buffer in G1. Each
 buffered field replaces the macro's data in G2. A packet read never meets a

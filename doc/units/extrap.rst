@@ -9,7 +9,9 @@ the end of G11, so that ``pst_coef`` registers it in G12. Products are built
 by ``pst_extrap_multiplier`` (radix-4 Booth rows) and reduced by
 ``pst_extrap_compress`` (full adders on whole rows). Each stage ends in
 carry-save form or starts with one carry-propagate add, never both
-around a tree.
+around a tree. The rounding row of G10 is a short increment of the
+scaled part that runs beside the Booth rows and joins them at the last
+reduction.
 
 Stages
 ~~~~~~
@@ -18,15 +20,18 @@ Stages
 stage work
 ===== ====================================================================
 G2    ``t_grant - t_last``
-G3    age saturation, reduction to 16 bits, rows of ``D * age``
-G4    carry, shift by the drift scale
-G5    clamp, ``U + D * age``, saturation (``u_raw``)
+G3    reduction to 16 bits, rows of ``D * age``, saturated or invalid
+      product chosen after the rows
+G4    carry, shift by four times the upper two drift scale bits
+G5    rest of the shift, ``U + D * age`` with the range test of the
+      delta beside it, saturation (``u_raw``)
 G6    rows of the four squares, two 4-to-2 reductions
-G7    4-to-2 reduction, carry, clamp of ``n``, octave
-G8    seed table, rows of the Newton correction and of ``a * y0``
+G7    4-to-2 reduction, carry, leading one of ``n`` (clamp and octave)
+G8    field selection, seed table, rows of the Newton correction and of
+      ``a * y0``
 G9    carries of the correction and of ``a * y0``
-G10   rows of ``a * y0 * correction``
-G11   final add and rounding, result register
+G10   rows of ``a * y0 * correction`` with the rounding term
+G11   final add, result register
 ===== ====================================================================
 
 The age is shown to the cache in G3 and ``u_raw`` in G5, where the burst
@@ -59,8 +64,8 @@ table index                octave bit ``o = M[29]`` and the six bits after
 ========================== ===================================================
 
 Because ``|u| < 2`` and every part saturates below 1, ``n < 4`` and a delta
-beyond 2^17 saturates the sum in any case, so G5 clamps the delta to 18
-bits first.
+beyond 2^17 saturates the sum in any case. G5 therefore adds only the low
+18 bits of the delta and tests the upper bits beside the add.
 
 The seed table (``pst_rsqrt_seed``, written by ``model/gen_rsqrt_table.py``)
 has 128 entries. Entry ``i = 64 o + j`` covers ``m`` in ``[lo, hi) =
