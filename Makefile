@@ -36,6 +36,7 @@ final:
 # Every stage to GDS, the whole sign-off run and the project's own measurements
 signoff: final macro_power
 	$(MAKE) --no-print-directory measure-ir_sources
+	cp build/measure/ir_sources.toml signoff/pst_ir_sources.toml
 	signoff run signoff/pst.toml
 	$(MAKE) --no-print-directory -k measure
 

@@ -206,15 +206,29 @@ the scheduled offset below.
 Clock schedule
 --------------
 
-Scheduled clock offsets, each within +/-150 ps of the nominal latency, with
-the path they serve and the slack with and without the offset. Filled when
-the clock tree is built.
+Scheduled clock offsets are counted from the mean clock arrival of the
+``clk_dsp`` flops, and each must lie within +/-150 ps. The planned values
+stand in ``constraints/clock_schedule.csv``, which the flow and the
+measurement scripts read. Only the SRAM clock pins carry an offset.
 
-======== ======== ======== ============= =============
-sinks    offset   path     slack with    slack without
-======== ======== ======== ============= =============
-none     --       --       --            --
-======== ======== ======== ============= =============
+============== ======== ===================================== =================
+sinks          planned  path served                           run 09 measured
+============== ======== ===================================== =================
+12 cache SRAMs -100 ps  cache reads into the age subtraction  -64 to -1 ps
+                        (G2 to G3) and the entry registers
+4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   +68 to +102 ps
+                        registers
+============== ======== ===================================== =================
+
+The run 09 figures are from its clock-tree database, after timing repair,
+with parasitics estimated from placement. The worst path through these pins
+has a slack of -31.5 ps with the offsets as built, and -71.0 ps with every
+SRAM clock pin set to the mean flop arrival. Run 09 hung each macro on its
+own root gate's subtree, which the tree builder had delayed to balance it,
+so the buffer macros came out late. The flow of this commit clocks each
+unit's macros from a copy of its root gate fed ahead of the subtree; on run
+09's placement (run 10) that gives 60 to 80 ps early at both groups,
+before timing repair and routing.
 
 Resets
 ======
@@ -275,6 +289,10 @@ each take about 28,000 mapped cells.
 size is therefore corrected to about 123,000 synthesized cells (the flat
 count), within the limit of 1.5 times the specification's ceiling of
 100,000 that synthesis may hold.
+
+Since the root-gated units keep their load enables as multiplexers (see
+Clocks), the flat synthesis of the same RTL gives 127,105 cells (run 09),
+and the planned size is about 127,000 cells.
 
 Floorplan
 =========

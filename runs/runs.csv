@@ -6,3 +6,6 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 05-channel-rows,38d1eeb~,place,-173.8,-51598.3,-9.4,,,16127,row halo 0.45 um so channel rows stay 14 um long; supplies of placed cells connected
 06-baseline-placement,2ddcef3,place,-66.4,-4203.5,-9.7,0,,16184,from an empty build directory; 53.12% placed; allowance lowered to 6%
 07-placement-allowance,2ddcef3,place,-75.1,-1047.9,-9.6,0,,16173,allowance 6%; 53.76% placed; every floorplan check passes
+08-nested-gates-tree,2ddcef3+,cts,,,,,,,tree on run 07 placement; 609 ps insertion with leaf gates behind root gates; stopped before repair
+10-split-cache-gate,757c05a,cts,,,,,,,tree trial on run 09 placement; register arrival spread 73.2 ps; insertion 439.5 ps; not repaired
+11-rtl-timing-rework,b85f961~,place,-81.3,-3154,,,,,reworked grant path RTL; SRAMs modelled 80 ps early in the run scripts; 204 endpoints
