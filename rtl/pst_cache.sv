@@ -428,22 +428,44 @@ module pst_cache (
   assign load = writeback_take | packet_write_take;
   assign load_source = writeback_take ? writeback_source : packet_entry;
 
+  // group and bit decode
+  // The bits are written in groups of 32 entries (eight rows), each under one
+  // enable that covers every cause of change, so that synthesis gates each
+  // group's clock. The enable of a valid group includes reset.
+  logic [31:0] load_group;
+  logic [31:0] mark_group;
+  logic [31:0] load_bit;
+  logic [31:0] mark_bit;
+
+  always_comb begin
+    for (int g = 0; g < 32; g++) begin
+      load_group[g] = load && load_source[9:5] == 5'(g);
+      mark_group[g] = g2_scrub && clock_enable && g2_scrub_row[7:3] == 5'(g);
+    end
+  end
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      load_bit[j] = load_source[4:0] == 5'(j);
+      mark_bit[j] = scrub_mark[j%4] && g2_scrub_row[2:0] == 3'(j / 4);
+    end
+  end
+
+  // valid groups
+  // Outside reset an enabled group is the loaded one, so the load bit needs no group term.
   always_ff @(posedge clk_free) begin
-    for (int i = 0; i < 1024; i++) begin
-      if (rst) begin
-        entry_valid[i] <= 1'b0;
-      end else if (load && load_source == 10'(i)) begin
-        entry_valid[i] <= 1'b1;
+    for (int g = 0; g < 32; g++) begin
+      if (rst || load_group[g]) begin
+        entry_valid[32*g +: 32] <= rst ? 32'd0 : entry_valid[32*g +: 32] | load_bit;
       end
     end
   end
 
+  // age-saturated groups
   always_ff @(posedge clk_free) begin
-    for (int i = 0; i < 1024; i++) begin
-      if (load && load_source == 10'(i)) begin
-        entry_stale[i] <= 1'b0;
-      end else if (scrub_mark[i%4] && g2_scrub_row == 8'(i / 4)) begin
-        entry_stale[i] <= 1'b1;
+    for (int g = 0; g < 32; g++) begin
+      if (load_group[g] || mark_group[g]) begin
+        entry_stale[32*g +: 32] <= (entry_stale[32*g +: 32] | ({32{mark_group[g]}} & mark_bit)) & ~({32{load_group[g]}} & load_bit);
       end
     end
   end

@@ -9,6 +9,13 @@ and 1,024 age-saturated bits run on ``clk_free``. Entry ``source`` lives in
 bank ``source[1:0]`` at row ``source[9:2]``, in the bank's U, D and TQ
 macros.
 
+The valid bits and the age-saturated bits are each kept in 32 groups of 32
+entries, one group for every eight rows. A group is written as a whole word
+under one enable, which covers every cause of change: the writes that set
+the valid bit and clear the age-saturated bit, the scrub's marks and, for
+the valid bits, reset. Synthesis gives each of the 64 groups its own clock
+gate, so the flops of a group see no clock edge while nothing changes them.
+
 Arbitration
 ~~~~~~~~~~~
 
