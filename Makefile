@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FLOW_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth units floorplan place cts route final timing image check_floorplan ci-flow clean signoff
+.PHONY: synth units floorplan place cts route final timing image check_floorplan ci-flow clean signoff scan-shift
 
 # Stages
 synth floorplan cts route:
@@ -38,7 +38,11 @@ signoff: final macro_power
 	$(MAKE) --no-print-directory measure-ir_sources
 	cp build/measure/ir_sources.toml signoff/pst_ir_sources.toml
 	signoff run signoff/pst.toml
-	$(MAKE) --no-print-directory -k measure
+	$(MAKE) --no-print-directory -k measure scan-shift
+
+# Shift through every scan chain of the final netlist
+scan-shift:
+	python3 tests/scan/scan_shift.py $(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/6_final.v --work build/scan
 
 # Cells by unit, from a synthesis that keeps the hierarchy
 units:

@@ -291,8 +291,9 @@ count), within the limit of 1.5 times the specification's ceiling of
 100,000 that synthesis may hold.
 
 Since the root-gated units keep their load enables as multiplexers (see
-Clocks), the flat synthesis of the same RTL gives 127,105 cells (run 09),
-and the planned size is about 127,000 cells.
+Clocks), the flat synthesis of the same RTL gives 127,105 cells (run 09).
+The timing rework of the grant path brings it to 123,580 cells (run 12),
+which is the planned size.
 
 Floorplan
 =========

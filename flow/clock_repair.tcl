@@ -110,7 +110,7 @@ foreach gate_net [lsort -unique [lmap entry $::pst_sram_clock_pins {lindex $entr
   }
   lassign [pick_feed $feeds $cx $cy $target] feed estimate
   [$copy findITerm CLK] connect $feed
-  set sram_net [odb::dbNet_create $block sram_$gate_net]
+  set sram_net [odb::dbNet_create $block sram_clock_$gate_net]
   $sram_net setSigType CLOCK
   [$copy findITerm GCLK] connect $sram_net
   $copy setLocation $cx $cy
@@ -118,8 +118,8 @@ foreach gate_net [lsort -unique [lmap entry $::pst_sram_clock_pins {lindex $entr
   set index 0
   foreach pin $pins {
     lassign $pin iterm x y
-    set buffer [odb::dbInst_create $block $sram_buffer sram_${gate_net}_$index]
-    set leaf [odb::dbNet_create $block sram_${gate_net}_$index]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_buffer_${gate_net}_$index]
+    set leaf [odb::dbNet_create $block sram_clock_${gate_net}_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $sram_net
     [$buffer findITerm Y] connect $leaf
@@ -183,7 +183,7 @@ for {set round 0} {$round < 4} {incr round} {
     $clock_input disconnect
     for {set i 0} {$i < $count} {incr i} {
       set stage [odb::dbInst_create $block $stage_master sram_delay_$stages]
-      set net [odb::dbNet_create $block sram_delay_$stages]
+      set net [odb::dbNet_create $block sram_delay_clock_$stages]
       $net setSigType CLOCK
       [$stage findITerm A] connect $feed
       [$stage findITerm Y] connect $net

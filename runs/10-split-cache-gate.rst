@@ -47,6 +47,13 @@ Insertion is still over budget: the latest register is at 439.5 ps against
 350 ps. The port driver and the mux take 76 ps before the tree, and the
 tree builder balances every branch to the latest gated one.
 
+The table above comes from the trial script, with clock wires estimated on
+M5 as the flow does. The measurement scripts, which take the platform's
+clock wire resistance when there is no SPEF, read this database as follows
+(``make measure-NAME MEASURE_ODB=...``): insertion 499.9 ps, skew 113.3 ps
+(386.6 to 499.9 ps), utilization 54.44%, SLVT 5.49% of cells. The offset
+script stopped with no propagated arrival at the buffer SRAM clock pins
+behind the gate copy, so the offset table of this tree is not measured.
+
 What was not done: timing repair, routing, and the offset table with and
-without offsets, which need a repaired database. These figures come from
-the project's trial script, not from the measurement scripts.
+without offsets.

@@ -7,5 +7,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 06-baseline-placement,2ddcef3,place,-66.4,-4203.5,-9.7,0,,16184,from an empty build directory; 53.12% placed; allowance lowered to 6%
 07-placement-allowance,2ddcef3,place,-75.1,-1047.9,-9.6,0,,16173,allowance 6%; 53.76% placed; every floorplan check passes
 08-nested-gates-tree,2ddcef3+,cts,,,,,,,tree on run 07 placement; 609 ps insertion with leaf gates behind root gates; stopped before repair
+09-first-full-pass,97ffea9,global route,-259.4,-420505.0,-105.7,0,37617,17826,global-route parasitics without repair; router violations after its first iteration; detailed route stopped; clock tree insertion 605.0 ps and skew 238.3 ps
 10-split-cache-gate,757c05a,cts,,,,,,,tree trial on run 09 placement; register arrival spread 73.2 ps; insertion 439.5 ps; not repaired
 11-rtl-timing-rework,b85f961~,place,-81.3,-3154,,,,,reworked grant path RTL; SRAMs modelled 80 ps early in the run scripts; 204 endpoints
+12-reworked-rtl-placement,b07ffbd,place,-43.8,-1837.2,0.2,,,,flow SDC with SRAMs 80 ps early; func SDC alone -75.2 ps; shift clean; clock tree tried twice and stopped

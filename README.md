@@ -9,14 +9,23 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![placed layout, run 07](runs/images/placed-07.png)
+![placed layout, run 09](runs/images/placed-09.png)
 
-**Status: not signed off.** The design has reached detailed placement.
-Placed setup timing is 75.1 ps short at the slow corner. Clock tree,
-routing, GDS and the full signoff run are still open. The bench figures come
-from the commit that holds this README. The placement figures and the picture come
-from run 07 (`runs/07-placement-allowance.rst`), on the RTL of commit
-2ddcef3, which is unchanged in this commit.
+**Status: not signed off.** The first full pass (run 09) went through
+clock tree synthesis and global routing, and was stopped in detailed
+routing, so there is no GDS and no `signoff` verdict on a final database
+yet. Every sign-off check that needs one stands open in `signoff/pending`.
+Placed setup timing meets its stage goal only with the scheduled early
+SRAM clock modelled (run 12), the clock tree misses its insertion and skew
+budgets and does not yet build that SRAM offset, and idle power was 28% of
+full load against 15% before the valid bits got clock gates.
+
+The bench and mutant figures come from the commit that holds this README.
+The routed-stage figures and the picture come from run 09
+(`runs/09-first-full-pass.rst`), built from commit 97ffea9: the RTL of
+commit 4ae9c18 with the flow of that time. The placed figures of run 12
+come from commit b07ffbd. The valid-bit clock gating of this commit has not
+been placed, and no flow of this commit has been routed.
 
 ## Targets
 
@@ -25,48 +34,64 @@ from run 07 (`runs/07-placement-allowance.rst`), on the RTL of commit
 | grant to extrapolated matrix | 13 cycles at most | 13 | bench, every run with grants | met |
 | gradient loop round trip | 9 cycles at most | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | bench run workload | met |
-| `clk_dsp` 1.125 GHz, setup at SS with OCV | slack 0 or more | -75.1 ps (TNS -1.05 ns, 53 endpoints), ideal clocks | run 07, placed | open |
-| hold at FF | slack 0 or more | not measured | needs the clock tree | open |
-| `clk_dsp` insertion delay | 350 ps at most | not measured | needs the clock tree | open |
-| `clk_dsp` skew | 80 ps at most | not measured | needs the clock tree | open |
-| scheduled offsets | within +/-150 ps | none chosen | needs the clock tree | open |
-| hold buffers | 10% of cell area at most | not measured | needs hold repair | open |
-| idle power | 15% of full load at most | not measured | needs the routed netlist | open |
-| SLVT share | 28% of cells at most | not measured | needs the final netlist | open |
-| outline | 1.6:1 at 54% utilization | 278.208 x 173.880 um core, 53.76% placed | run 07, `make check_floorplan` | met, not frozen |
-| signal layers | M1 to M7 | flow set to M2 to M7 | `flow/config.mk` | not routed |
-| static IR drop | 3% a rail at most | not measured | needs the routed database | open |
-| placed cells | about 50,000 planned | 118,535 synthesized at S = 1 | run 07 | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 15 x 813 or 814 flops, 1 x 244 | scan shift test on a placed netlist | met on placement |
+| `clk_dsp` 1.125 GHz, setup at SS with OCV, placed | -44 ps or better (stage goal) | -43.8 ps with the scheduled SRAM clock modelled, -75.2 ps without | run 12, ideal clocks | met with the SRAM offset modelled |
+| shift mode, placed | clean | setup +4,011.9 ps, hold +0.3 ps at FF | run 12, shift SDC | met |
+| setup at SS, routed | slack 0 or more | -259.4 ps at global route, no repair | run 09, global-route parasitics | open |
+| hold at FF, routed | slack 0 or more | -105.7 ps at global route | run 09 | open |
+| `clk_dsp` insertion delay | 350 ps at most | 605.0 ps (run 09, repaired); 439.5 ps (run 10 trial, unrepaired) | `make measure-clock_tree`; run 10 trial script | open |
+| `clk_dsp` skew | 80 ps at most | 238.3 ps (run 09); 73.2 ps (run 10 trial) | as above | open |
+| scheduled offsets | within +/-150 ps, with the path served | -64 to +102 ps at the SRAM clock pins, against -100 and -60 ps planned | `make measure-clock_offsets`, run 09 | within the limit, schedule not built |
+| hold buffers | 10% of cell area at most | 4.40% | `make measure-hold_buffers`, run 09 after the tree | met after the tree, not routed |
+| idle power | 15% of full load at most | 28.34% (8.25 of 29.10 mW, typical corner) | `make measure-power`, run 09 after the tree | open |
+| SLVT share | 28% of cells at most | 5.33% | `make measure-slvt_share`, run 09 after the tree | met after the tree, not routed |
+| outline | 1.6:1 at 54% utilization | 280.368 x 175.230 um core, 53.58% placed (run 12); 56.06% after the tree (run 09) | `make check_floorplan`, `make measure-utilization` | open, not frozen |
+| signal layers | M1 to M7 | flow routes M2 to M7 | `flow/config.mk` | not routed |
+| static IR drop | 3% a rail at most | not measured | feed points in `signoff/pst_ir_sources.toml` | open |
+| placed cells | about 50,000 planned | 123,580 synthesized at S = 1 | run 12 | plan corrected, see the specification's Size |
+| scan | 16 chains, 15 balanced within 5% | 15 x 801 or 802 flops, 1 x 244; shift test passes | scan shift test on run 09's clock-tree netlist | met after the tree, not routed |
 
 ## Open items
 
-- Setup timing at placement (run 07): 53 endpoints fail, 46 of them in the
-  cache. The worst path runs from a TQ macro's read output through the age
-  subtraction into the extrapolator's G3 register, the path the plan gives
-  an early SRAM clock. The goal for this stage is -44 ps (5% of the period).
-  Run 05 on the same RTL with other row settings read -173.8 ps, so
-  placement moves this figure by tens of picoseconds.
-- Clock tree, routing, GDS, the hand-off views and every layout, decks and
-  timing check of `signoff`: the flow stops after placement.
-- `signoff/pending` lists each open check with its reason. The function
-  checks (bench, coverage, mutants) pass; five mutants survive that no
-  port-level test can see, each explained in `doc/verification.rst`.
-- The `[[crossing]]` entries are not written yet.
-- The spec's Size section records the corrected planned size; `S` stays 1.
+- Detailed routing, GDS, the hand-off views (LEF, Liberty, SPEF) and the
+  whole `signoff` run. Run 09's detailed route ended its first iteration
+  with 37,617 violations after 52 minutes at 39.7 GB and was stopped.
+  Global routing had no overflow (20.2% of resources, M2 at 37.8%).
+- Setup: at global route (run 09) the worst paths run from the TQ macros
+  through the scrub comparison into the 1,024 age-saturated bits (-259.4
+  ps), so placement parasitics are far too hopeful here. At placement (run
+  12) the valid-bit row lookup is the worst path (-43.8 ps). Placement
+  moves unchanged paths by 50 to 110 ps between runs (run 11).
+- Clock tree (DR-09): run 09's tree misses insertion and skew. The scripts
+  of this commit split the cache root gate by region and clock each unit's
+  SRAMs from a copy of its gate fed ahead of the subtree; on run 09's
+  placement (run 10) the register spread fell to 73.2 ps, but insertion is
+  439.5 ps (499.9 ps by the measurement script, which takes the platform's
+  clock wire resistance), and on run 12's placement the same scripts left
+  the cache SRAMs 100 to 133 ps late instead of early. That tree has not
+  been repaired or routed.
+- Idle power: in run 09 the 2,048 valid and age-saturated bits and the
+  trunk to the root gates ran in idle. The bits are now written in groups
+  of 32 with leaf clock gates (64 gates; 424 ungated always-on flops
+  instead of 2,472 in synthesis); the power has not been measured again.
+- Mutants: bars met; seven survivors, four argued in `doc/verification.rst`
+  as invisible at the ports and three from the timing rework not answered
+  yet.
+- `signoff/pending` lists each open check with its reason.
 
 ## Using the repository
 
 You need the tools installed on the build machine: `signoff` (the
 project's sign-off command), OpenROAD-flow-scripts with OpenROAD and Yosys
-(`read_slang` built in), Verilator 5, the ASAP7 platform of the flow, and
-Python 3 with NumPy and pytest.
+(`read_slang` built in), Verilator 5, KLayout, the ASAP7 platform of the
+flow, and Python 3 with NumPy and pytest.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place` | flow stages, results under `build/flow` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, results under `build/flow`; `final` writes the GDS and the routed picture |
+| `make signoff` | every stage to GDS, the whole `signoff` run and the project's own measurements |
+| `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB` |
 | `make units` | cells by unit from a synthesis that keeps the hierarchy |
 | `make vectors` | regenerate the bench vectors from the model |
 
@@ -77,13 +102,13 @@ the packages that CI needs and calls `make ci`.
 
 | folder | contents |
 |---|---|
-| `doc/` | specification (`spec.rst`) with unit sections, interface, integration notes, constraints, verification plan and design review |
+| `doc/` | specification (`spec.rst`) with unit sections, interface (`interface.rst`), integration notes, constraints, measurements, verification plan and design review |
 | `rtl/` | SystemVerilog, one module a file |
 | `model/` | bit-true Python model, its tests, and the vector generator |
 | `tb/` | top-level testbench and the memory models it uses |
 | `tests/` | generated bench vectors (`cases/`), unit benches (`unit/`), scan shift test (`scan/`) |
-| `constraints/` | flow SDC and the `func` and `shift` mode SDCs |
+| `constraints/` | flow SDC, the `func` and `shift` mode SDCs, and the clock schedule |
 | `flow/` | OpenROAD-flow-scripts configuration and the project's stage scripts |
 | `scripts/` | the project's own checks and measurements |
 | `signoff/` | signoff configuration, the specification's limits and the pending list |
-| `runs/` | run table and records |
+| `runs/` | run table, records, report excerpts and pictures |
