@@ -22,7 +22,11 @@ the write buffer's row-valid register, and the stage goal of -44 ps (5% of
 the period) is met, by 0.2 ps. Without the offset the worst slack is -75.2
 ps; the failing paths of that case were not listed. Shift mode is clean.
 The func and shift figures come from each mode's own SDC read alone on the
-placed database.
+placed database. The ten worst endpoints and the worst path are in
+``runs/reports/12-place-timing.txt``, and the layout in
+``runs/images/placed-12.png``. No trial global route was run on this
+placement; the congestion of the same floorplan at global route is in run
+09 (no overflow, 20.2%).
 
 The clock tree was then built on this placement twice.
 
