@@ -25,7 +25,7 @@ The func and shift figures come from each mode's own SDC read alone on the
 placed database. The ten worst endpoints and the worst path are in
 ``runs/reports/12-place-timing.txt``, and the layout in
 ``runs/images/placed-12.png``. No trial global route was run on this
-placement; the congestion of the same floorplan at global route is in run
+placement; the congestion at global route of run 09, whose core is 1.2% larger, is in run
 09 (no overflow, 20.2%).
 
 The clock tree was then built on this placement twice.
