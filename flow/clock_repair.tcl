@@ -38,10 +38,12 @@ foreach pin [all_registers -clock clk_dsp -clock_pins -edge_triggered] {
 set mean_arrival [expr {$total / $count}]
 puts [format "pst clock: mean register clock arrival %.1f ps over %d registers" $mean_arrival $count]
 
-# Collect the nets of the root tree with their arrivals
+# Collect the upper nets of the root tree with their arrivals.
+# The mux output and the leaf nets are left out: a gate copy on the mux
+# output slows the weak mux and with it every register.
 set feeds {}
 foreach net [$block getNets] {
-  if {![regexp {^(.*_)?clk_dsp_root(_regs)?$|^delaynet_.*_clk_dsp$} [$net getName]]} {
+  if {![regexp {^clknet_[0-9].*clk_dsp_root(_regs)?$} [$net getName]] || [string match *leaf* [$net getName]]} {
     continue
   }
   set driver [$net getFirstOutput]
@@ -54,63 +56,68 @@ foreach net [$block getNets] {
 }
 puts "pst clock: [llength $feeds] root tree nets to feed the SRAM gates"
 
-# Pick the feed whose arrival, with the gate copy, the macro buffer and the wire, comes nearest the target
+# Pick the feed whose arrival, with the gate copy, the macro buffer and the
+# wire, comes nearest the target, avoiding feeds more than 40 um away
 proc pick_feed {feeds x y target} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set best_error 1e9
   foreach feed $feeds {
     lassign $feed net arrival fx fy
     set distance [expr {(abs($fx - $x) + abs($fy - $y)) / double($dbu)}]
-    set estimate [expr {$arrival + 60.0 + 0.15 * $distance}]
-    if {abs($estimate - $target) < $best_error} {
-      set best_error [expr {abs($estimate - $target)}]
+    set estimate [expr {$arrival + 45.0 + 0.15 * $distance}]
+    set error [expr {abs($estimate - $target) + ($distance > 40.0 ? 2.0 * ($distance - 40.0) : 0.0)}]
+    if {$error < $best_error} {
+      set best_error $error
       set best [list $net $estimate]
     }
   }
   return $best
 }
 
-# Clock each unit's SRAMs from a copy of its root gate.
+# Clock each column of SRAMs from a copy of its unit's root gate.
 # The copy shares the gate's enable and test enable, so the macros stop
-# with their unit, and it is fed from the root tree ahead of the gate's own
-# subtree, at the scheduled offset before the mean register arrival. Early
-# macro clocks give the read paths time and meet part of the macro input
-# hold.
+# with their unit. It is fed from an upper net of the root tree, ahead of
+# the gate's own subtree, at the scheduled offset before the mean register
+# arrival. Early macro clocks give the read paths time and meet part of the
+# macro input hold. One copy for all twelve cache macros was too slow to
+# drive them (run 12).
 set sram_buffer [$db findMaster BUFx4_ASAP7_75t_SL]
 set groups {}
-foreach gate_net [lsort -unique [lmap entry $::pst_sram_clock_pins {lindex $entry 1}]] {
+set columns [dict create]
+foreach entry $::pst_sram_clock_pins {
+  lassign $entry inst_name gate_net
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm clk]
+  set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set x [expr {[lindex [$inst getLocation] 0] + [$pin_box xMin]}]
+  set y [expr {[lindex [$inst getLocation] 1] + [$pin_box yMin]}]
+  dict lappend columns [list $gate_net [expr {int(round($x / (10.0 * $dbu)))}]] [list $iterm $x $y]
+}
+set column_index 0
+dict for {key pins} $columns {
+  lassign $key gate_net
   set offset [expr {$gate_net eq "clk_tbuf" ? $::env(PST_TBUF_CLOCK_OFFSET) : $::env(PST_CACHE_CLOCK_OFFSET)}]
   set target [expr {$mean_arrival + $offset}]
   set gate [[[$block findNet $gate_net] getFirstOutput] getInst]
 
-  # Find the centre of the group's clock pins
-  set pins {}
+  # Find the centre of the column's clock pins
   set sx 0
   set sy 0
-  foreach entry $::pst_sram_clock_pins {
-    if {[lindex $entry 1] ne $gate_net} {
-      continue
-    }
-    set inst [$block findInst [lindex $entry 0]]
-    set iterm [$inst findITerm clk]
-    set pin_box [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
-    set x [expr {[lindex [$inst getLocation] 0] + [$pin_box xMin]}]
-    set y [expr {[lindex [$inst getLocation] 1] + [$pin_box yMin]}]
-    lappend pins [list $iterm $x $y]
-    incr sx $x
-    incr sy $y
+  foreach pin $pins {
+    incr sx [lindex $pin 1]
+    incr sy [lindex $pin 2]
   }
   set cx [expr {$sx / [llength $pins]}]
   set cy [expr {$sy / [llength $pins]}]
 
   # Place the gate copy and its macro buffers
-  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_sram]
+  set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_sram_$column_index]
   foreach pin {ENA SE} {
     [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
   }
   lassign [pick_feed $feeds $cx $cy $target] feed estimate
   [$copy findITerm CLK] connect $feed
-  set sram_net [odb::dbNet_create $block sram_clock_$gate_net]
+  set sram_net [odb::dbNet_create $block sram_clock_${gate_net}_$column_index]
   $sram_net setSigType CLOCK
   [$copy findITerm GCLK] connect $sram_net
   $copy setLocation $cx $cy
@@ -118,8 +125,8 @@ foreach gate_net [lsort -unique [lmap entry $::pst_sram_clock_pins {lindex $entr
   set index 0
   foreach pin $pins {
     lassign $pin iterm x y
-    set buffer [odb::dbInst_create $block $sram_buffer sram_buffer_${gate_net}_$index]
-    set leaf [odb::dbNet_create $block sram_clock_${gate_net}_$index]
+    set buffer [odb::dbInst_create $block $sram_buffer sram_buffer_${gate_net}_${column_index}_$index]
+    set leaf [odb::dbNet_create $block sram_clock_${gate_net}_${column_index}_$index]
     $leaf setSigType CLOCK
     [$buffer findITerm A] connect $sram_net
     [$buffer findITerm Y] connect $leaf
@@ -128,20 +135,20 @@ foreach gate_net [lsort -unique [lmap entry $::pst_sram_clock_pins {lindex $entr
     $buffer setPlacementStatus PLACED
     incr index
   }
-  lappend groups [list $gate_net $copy $cx $cy $target $estimate [lmap pin $pins {[[lindex $pin 0] getInst] getName}]]
+  lappend groups [list [$copy getName] $copy $cx $cy $target $estimate [lmap pin $pins {[[lindex $pin 0] getInst] getName}]]
   puts "pst clock: SRAMs of $gate_net on [$copy getName], fed from [$feed getName]"
+  incr column_index
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Refeed a group whose mean arrival misses its target by more than 15 ps.
-# The estimate's error for that group is taken as its bias. A group that is
-# still early gets buffers in series in front of its gate copy.
+# Refeed a column whose mean arrival is late by more than 15 ps, taking the
+# estimate's error there as its bias. A column that is early by more than
+# 15 ps gets buffers in series in front of its gate copy.
 set stage_master [$db findMaster BUFx4_ASAP7_75t_SL]
 set stages 0
 set estimates [dict create]
-set best [dict create]
 foreach group $groups {
   dict set estimates [lindex $group 0] [lindex $group 5]
 }
@@ -156,9 +163,6 @@ for {set round 0} {$round < 4} {incr round} {
     set arrival [expr {$total / [llength $names]}]
     puts [format "pst clock: round %d, SRAMs of %s at %.1f ps against %.1f" $round $gate_net $arrival $target]
     set clock_input [$copy findITerm CLK]
-    if {![dict exists $best $gate_net] || abs($arrival - $target) < [lindex [dict get $best $gate_net] 1]} {
-      dict set best $gate_net [list [$clock_input getNet] [expr {abs($arrival - $target)}]]
-    }
     if {abs($arrival - $target) <= 15.0 || $round == 3} {
       continue
     }
@@ -203,18 +207,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
 }
 
-# Keep the best feed that a round found
-foreach group $groups {
-  lassign $group gate_net copy
-  set clock_input [$copy findITerm CLK]
-  set feed [lindex [dict get $best $gate_net] 0]
-  if {$feed ne [$clock_input getNet]} {
-    $clock_input disconnect
-    $clock_input connect $feed
-  }
-}
-
-# Remove delay buffers that the restored feeds left without a load
+# Remove delay buffers left without a load
 set removed 1
 while {$removed} {
   set removed 0
