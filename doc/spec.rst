@@ -199,9 +199,9 @@ subtrees in one clock path, and the first clock tree built that way reached
 610 ps of insertion against the 350 ps budget. The root gate already stops
 these units between bursts, so the idle power is not affected.
 
-The SRAM clock pins are taken off the tree before it is built and hung on
-their root gate's subtree afterwards, through one buffer at each macro, at
-the scheduled offset below.
+The SRAM clock pins are taken off the tree before it is built. Afterwards
+each column of macros is clocked from a copy of its unit's root gate,
+through one buffer at each macro, at the scheduled offset below.
 
 Clock schedule
 --------------
@@ -225,10 +225,11 @@ with parasitics estimated from placement. The worst path through these pins
 has a slack of -31.5 ps with the offsets as built, and -71.0 ps with every
 SRAM clock pin set to the mean flop arrival. Run 09 hung each macro on its
 own root gate's subtree, which the tree builder had delayed to balance it,
-so the buffer macros came out late. The flow of this commit clocks each
-unit's macros from a copy of its root gate fed ahead of the subtree; on run
-09's placement (run 10) that gives 60 to 80 ps early at both groups,
-before timing repair and routing.
+so the buffer macros came out late. The flow now clocks each column of
+macros from its own copy of the unit's root gate, fed from an upper net of
+the root tree ahead of the gate's subtree. On run 12's placement (run 13,
+before timing repair) the cache macros arrive 22 to 110 ps and the buffer
+macros 64 to 76 ps before the mean register arrival.
 
 Resets
 ======

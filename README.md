@@ -38,8 +38,8 @@ been placed, and no flow of this commit has been routed.
 | shift mode, placed | clean | setup +4,011.9 ps, hold +0.3 ps at FF | run 12, shift SDC | met |
 | setup at SS, routed | slack 0 or more | -259.4 ps at global route, no repair | run 09, global-route parasitics | open |
 | hold at FF, routed | slack 0 or more | -105.7 ps at global route | run 09 | open |
-| `clk_dsp` insertion delay | 350 ps at most | 605.0 ps (run 09, repaired); 439.5 ps (run 10 trial, unrepaired) | `make measure-clock_tree`; run 10 trial script | open |
-| `clk_dsp` skew | 80 ps at most | 238.3 ps (run 09); 73.2 ps (run 10 trial) | as above | open |
+| `clk_dsp` insertion delay | 350 ps at most | 605.0 ps (run 09, repaired); 488.7 ps (run 13 trial, unrepaired) | `make measure-clock_tree` | open |
+| `clk_dsp` skew | 80 ps at most | 238.3 ps (run 09); 113.3 ps (run 10 trial), 125.3 ps (run 13 trial) | as above | open |
 | scheduled offsets | within +/-150 ps, with the path served | -64 to +102 ps at the SRAM clock pins, against -100 and -60 ps planned | `make measure-clock_offsets`, run 09 | within the limit, schedule not built |
 | hold buffers | 10% of cell area at most | 4.40% | `make measure-hold_buffers`, run 09 after the tree | met after the tree, not routed |
 | idle power | 15% of full load at most | 28.34% (8.25 of 29.10 mW, typical corner) | `make measure-power`, run 09 after the tree | open |
@@ -62,13 +62,13 @@ been placed, and no flow of this commit has been routed.
   12) the valid-bit row lookup is the worst path (-43.8 ps). Placement
   moves unchanged paths by 50 to 110 ps between runs (run 11).
 - Clock tree (DR-09): run 09's tree misses insertion and skew. The scripts
-  of this commit split the cache root gate by region and clock each unit's
-  SRAMs from a copy of its gate fed ahead of the subtree; on run 09's
-  placement (run 10) the register spread fell to 73.2 ps, but insertion is
-  439.5 ps (499.9 ps by the measurement script, which takes the platform's
-  clock wire resistance), and on run 12's placement the same scripts left
-  the cache SRAMs 100 to 133 ps late instead of early. That tree has not
-  been repaired or routed.
+  of this commit split the cache root gate by region (run 10: register
+  spread 73.2 ps on run 09's placement) and clock each column of SRAMs from
+  its own copy of the root gate (run 13: SRAMs 22 to 110 ps early on run
+  12's placement). Insertion is still 435.5 ps on the flow's estimate
+  (488.7 ps by the measurement script, which takes the platform's clock
+  wire resistance), and three cache SRAMs sit beyond -150 ps by the
+  script. These trees have not been repaired or routed.
 - Idle power: in run 09 the 2,048 valid and age-saturated bits and the
   trunk to the root gates ran in idle. The bits are now written in groups
   of 32 with leaf clock gates (64 gates; 424 ungated always-on flops
