@@ -12,3 +12,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 11-rtl-timing-rework,b85f961~,place,-81.3,-3154,,,,,reworked grant path RTL; SRAMs modelled 80 ps early in the run scripts; 204 endpoints
 12-reworked-rtl-placement,b07ffbd,place,-43.8,-1837.2,0.2,,,,flow SDC with SRAMs 80 ps early; func SDC alone -75.2 ps; shift clean; clock tree tried twice and stopped
 13-column-gate-copies,b07ffbd+,cts,,,,,,,tree trial on run 12 placement; SRAMs 22 to 110 ps early; register spread 108.2 ps; insertion 488.7 ps by the script; not repaired
+14-valid-gating-placement,dea3381,place,-107.8,-14898.6,0.4,,,,grouped valid bits; worst paths in the extrapolator G5 and G8 stages; 53.93% placed

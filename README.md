@@ -15,17 +15,17 @@ at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 clock tree synthesis and global routing, and was stopped in detailed
 routing, so there is no GDS and no `signoff` verdict on a final database
 yet. Every sign-off check that needs one stands open in `signoff/pending`.
-Placed setup timing meets its stage goal only with the scheduled early
-SRAM clock modelled (run 12), the clock tree misses its insertion and skew
-budgets and does not yet build that SRAM offset, and idle power was 28% of
-full load against 15% before the valid bits got clock gates.
+Placed setup timing met its stage goal once (run 12) and missed it on the
+next placement (run 14, -107.8 ps in the extrapolator), the clock tree
+misses its insertion and skew budgets, and idle power was 28% of full load
+against 15% before the valid bits got clock gates.
 
 The bench and mutant figures come from the commit that holds this README.
 The routed-stage figures and the picture come from run 09
 (`runs/09-first-full-pass.rst`), built from commit 97ffea9: the RTL of
-commit 4ae9c18 with the flow of that time. The placed figures of run 12
-come from commit b07ffbd. The valid-bit clock gating of this commit has not
-been placed, and no flow of this commit has been routed.
+commit 4ae9c18 with the flow of that time. The placed figures of runs 12
+and 14 come from commits b07ffbd and dea3381. No flow of this commit has
+been routed.
 
 ## Targets
 
@@ -34,7 +34,7 @@ been placed, and no flow of this commit has been routed.
 | grant to extrapolated matrix | 13 cycles at most | 13 | bench, every run with grants | met |
 | gradient loop round trip | 9 cycles at most | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | bench run workload | met |
-| `clk_dsp` 1.125 GHz, setup at SS with OCV, placed | -44 ps or better (stage goal) | -43.8 ps with the scheduled SRAM clock modelled, -75.2 ps without | run 12, ideal clocks | met with the SRAM offset modelled |
+| `clk_dsp` 1.125 GHz, setup at SS with OCV, placed | -44 ps or better (stage goal) | -107.8 ps at this RTL (run 14); -43.8 ps at commit b07ffbd (run 12), -75.2 ps there without the SRAM offset | runs 14 and 12, ideal clocks, SRAM clock modelled 80 ps early | open: met in run 12, missed in run 14 |
 | shift mode, placed | clean | setup +4,011.9 ps, hold +0.3 ps at FF | run 12, shift SDC | met |
 | setup at SS, routed | slack 0 or more | -259.4 ps at global route, no repair | run 09, global-route parasitics | open |
 | hold at FF, routed | slack 0 or more | -105.7 ps at global route | run 09 | open |
@@ -44,10 +44,10 @@ been placed, and no flow of this commit has been routed.
 | hold buffers | 10% of cell area at most | 4.40% | `make measure-hold_buffers`, run 09 after the tree | met after the tree, not routed |
 | idle power | 15% of full load at most | 28.34% (8.25 of 29.10 mW, typical corner) | `make measure-power`, run 09 after the tree | open |
 | SLVT share | 28% of cells at most | 5.33% | `make measure-slvt_share`, run 09 after the tree | met after the tree, not routed |
-| outline | 1.6:1 at 54% utilization | 280.368 x 175.230 um core, 53.58% placed (run 12); 56.06% after the tree (run 09) | `make check_floorplan`, `make measure-utilization` | open, not frozen |
+| outline | 1.6:1 at 54% utilization | 279.072 x 174.420 um core, 53.93% placed (run 14); 56.06% after the tree (run 09) | `make check_floorplan`, `make measure-utilization` | open, not frozen |
 | signal layers | M1 to M7 | flow routes M2 to M7 | `flow/config.mk` | not routed |
 | static IR drop | 3% a rail at most | not measured | feed points in `signoff/pst_ir_sources.toml` | open |
-| placed cells | about 50,000 planned | 123,580 synthesized at S = 1 | run 12 | plan corrected, see the specification's Size |
+| placed cells | about 50,000 planned | 121,099 synthesized at S = 1 | run 14 | plan corrected, see the specification's Size |
 | scan | 16 chains, 15 balanced within 5% | 15 x 801 or 802 flops, 1 x 244; shift test passes | scan shift test on run 09's clock-tree netlist | met after the tree, not routed |
 
 ## Open items
@@ -59,8 +59,10 @@ been placed, and no flow of this commit has been routed.
 - Setup: at global route (run 09) the worst paths run from the TQ macros
   through the scrub comparison into the 1,024 age-saturated bits (-259.4
   ps), so placement parasitics are far too hopeful here. At placement (run
-  12) the valid-bit row lookup is the worst path (-43.8 ps). Placement
-  moves unchanged paths by 50 to 110 ps between runs (run 11).
+  12) the valid-bit row lookup was the worst path (-43.8 ps); in run 14 the
+  extrapolator's G5 to G6 and G7 to G8 stages are (-107.8 ps). Placement
+  moves unchanged paths by 50 to 110 ps between runs (run 11), so those
+  stages need restructuring.
 - Clock tree (DR-09): run 09's tree misses insertion and skew. The scripts
   of this commit split the cache root gate by region (run 10: register
   spread 73.2 ps on run 09's placement) and clock each column of SRAMs from
