@@ -19,10 +19,10 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FLOW_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth units floorplan place cts route final timing image check_floorplan ci-flow clean signoff scan-shift
+.PHONY: synth units floorplan place cts grt route final timing image check_floorplan ci-flow clean signoff scan-shift
 
 # Stages
-synth floorplan cts route:
+synth floorplan cts grt route:
 	$(ORFS) $@
 
 place:

@@ -97,6 +97,14 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -root_buf BUFx24_ASAP7_75t_L \
                           -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
+# Global route
+# Timing is repaired in the hook, with bounded setup effort.
+export PRE_GLOBAL_ROUTE_TCL = $(PST_ROOT)/flow/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PST_ROOT)/flow/route_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export PST_ROUTE_REPAIR_TNS = 20
+export PST_ROUTE_REPAIR_ITERATIONS = 1500
+
 # Run
 # The metrics reports trace the clock muxes without end, so timing is
 # reported by flow/report_timing.tcl instead.
