@@ -25,6 +25,12 @@ puts "pst clock: $swapped clock buffers swapped to SLVT"
 # Time the built tree in functional mode
 set ::clock_tree_built 1
 source $::env(PST_SDC_FILE)
+
+# Drop the SRAM clock latency of the placement constraints
+# The placed database carries the -80 ps that modelled the early SRAM
+# clocks. Left in place it keeps the macro clock pins ideal after the
+# tree, and repair then chases setup and hold misses that do not exist.
+unset_clock_latency [get_pins *u_macro/clk]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
