@@ -35,6 +35,9 @@ export SYNTH_ARGS       = -noabc
 export ADDER_MAP_FILE   =
 export PST_CLOCK_GATE   = ICGx1_ASAP7_75t_L
 export PST_CLOCK_GATE_MIN_FLOPS = 8
+# Delay target for ABC (ps): the period less clock-to-output, setup and
+# uncertainty, and about 100 ps for wires and placement buffers
+export PST_ABC_DELAY    = 580
 
 # Floorplan
 # The stock sizing below only opens the database; flow/floorplan.tcl

@@ -44,7 +44,19 @@ clockgate -pos $::env(PST_CLOCK_GATE) ENA:CLK:GCLK -tie_lo SE \
 dfflibmap {*}$lib_args {*}$lib_dont_use_args
 opt
 setundef -zero
-abc {*}$abc_args
+# Map for delay against the logic budget
+# ABC's area recovery otherwise relaxes every path to the slowest one in
+# the design, so each mapping round is given the budget as a constraint.
+set abc_delay $::env(PST_ABC_DELAY)
+set abc_script $::env(OBJECTS_DIR)/abc_delay.script
+set script [open $abc_script w]
+puts $script "&get -n\n&st\n&dch\n&nf -D $abc_delay"
+for {set round 0} {$round < 5} {incr round} {
+  puts $script "&st\n&syn2\n&if -g -K 6\n&synch2\n&nf -D $abc_delay"
+}
+puts $script "&put\nbuffer -c\ntopo\nstime -c\nupsize -c -D $abc_delay\ndnsize -c -D $abc_delay\nstime -c"
+close $script
+abc {*}[lreplace $abc_args 1 1 $abc_script]
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)

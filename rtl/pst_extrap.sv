@@ -159,36 +159,44 @@ module pst_extrap (
     g5_u <= g4_u;
   end
 
-  // G5: finish the shift, add drift, saturate
+  // G5: add drift and saturate for each fine shift, then pick one
+  // The low scale bits select after the adders, so that their fanout to
+  // every part is buffered while the sums settle.
   logic signed [14:0] raw [0:3];
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      logic signed [38:0] scaled;
-      logic signed [18:0] total;
-      logic beyond_above;
-      logic beyond_below;
-      logic above;
-      logic below;
+      logic signed [14:0] candidate [4];
 
-      // A delta beyond 18 bits saturates the sum either way, so test it beside the add.
-      scaled = g5_shifted[k] >>> g5_scale_low;
-      beyond_above = !scaled[38] && (scaled[37:17] != 21'd0);
-      beyond_below = scaled[38] && (scaled[37:17] != 21'h1F_FFFF);
-      total = 19'($signed(g5_u[16*k +: 16])) + 19'($signed(scaled[17:0]));
-      above = !total[18] && (total[17:14] != 4'd0);
-      below = total[18] && ((total[17:14] != 4'hF) || (total[13:0] == 14'd0));
-      if (beyond_above) begin
-        raw[k] = PART_LIMIT;
-      end else if (beyond_below) begin
-        raw[k] = -PART_LIMIT;
-      end else if (above) begin
-        raw[k] = PART_LIMIT;
-      end else if (below) begin
-        raw[k] = -PART_LIMIT;
-      end else begin
-        raw[k] = total[14:0];
+      for (int fine = 0; fine < 4; fine++) begin
+        logic signed [38:0] scaled;
+        logic signed [18:0] total;
+        logic beyond_above;
+        logic beyond_below;
+        logic above;
+        logic below;
+
+        // A delta beyond 18 bits saturates the sum either way, so test it beside the add.
+        scaled = g5_shifted[k] >>> fine;
+        beyond_above = !scaled[38] && (scaled[37:17] != 21'd0);
+        beyond_below = scaled[38] && (scaled[37:17] != 21'h1F_FFFF);
+        total = 19'($signed(g5_u[16*k +: 16])) + 19'($signed(scaled[17:0]));
+        above = !total[18] && (total[17:14] != 4'd0);
+        below = total[18] && ((total[17:14] != 4'hF) || (total[13:0] == 14'd0));
+        if (beyond_above) begin
+          candidate[fine] = PART_LIMIT;
+        end else if (beyond_below) begin
+          candidate[fine] = -PART_LIMIT;
+        end else if (above) begin
+          candidate[fine] = PART_LIMIT;
+        end else if (below) begin
+          candidate[fine] = -PART_LIMIT;
+        end else begin
+          candidate[fine] = total[14:0];
+        end
       end
+
+      raw[k] = candidate[g5_scale_low];
       u_raw[16*k +: 16] = 16'(raw[k]);
     end
   end
