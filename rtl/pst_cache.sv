@@ -111,25 +111,35 @@ module pst_cache (
   assign wake = context_request | writeback_request | packet_request;
 
   // lookup entry
+  // The grant's row and the row of any other request are looked up side by
+  // side, and the grant picks between them after the G1 register, so that
+  // the grant's arbitration stays off the wide row lookup. The other row is
+  // the arbitration's choice for a cycle without a grant.
+  logic       other_context;
+  logic       other_drain;
+  logic       other_scrub;
+  logic [9:0] other_source;
+  logic [7:0] other_row;
+  logic [7:0] grant_row;
   logic [9:0] lookup_source;
-  logic [7:0] lookup_row;
-  logic [3:0] row_valid;
-  logic [3:0] row_stale;
+  logic [3:0] grant_row_valid;
+  logic [3:0] grant_row_stale;
+  logic [3:0] other_row_valid;
+  logic [3:0] other_row_stale;
   logic [2:0] lookup_hit;
 
-  always_comb begin
-    if (grant_valid) begin
-      lookup_source = grant_source;
-    end else if (context_select) begin
-      lookup_source = context_source;
-    end else begin
-      lookup_source = packet_entry;
-    end
-  end
+  assign other_context = context_request & ~context_pending;
+  assign other_drain = buffer_full & ~(other_context & ~context_default);
+  assign other_scrub = scrub_active & ~other_context & ~other_drain & ~packet_request;
+  assign other_source = other_context ? context_source : packet_entry;
+  assign other_row = other_scrub ? scrub_row : other_source[9:2];
+  assign grant_row = grant_source[9:2];
 
-  assign lookup_row = scrub_take ? scrub_row : lookup_source[9:2];
-  assign row_valid = entry_valid[4*lookup_row +: 4];
-  assign row_stale = entry_stale[4*lookup_row +: 4];
+  assign lookup_source = grant_valid ? grant_source : other_source;
+  assign grant_row_valid = entry_valid[4*grant_row +: 4];
+  assign grant_row_stale = entry_stale[4*grant_row +: 4];
+  assign other_row_valid = entry_valid[4*other_row +: 4];
+  assign other_row_stale = entry_stale[4*other_row +: 4];
   assign lookup_hit = {3{buffer_full & (buffer_source == lookup_source)}} & buffer_mask;
 
   // macro controls
@@ -140,7 +150,7 @@ module pst_cache (
   logic [3:0] d_enable;
   logic [3:0] tq_enable;
 
-  assign memory_row = drain ? buffer_source[9:2] : lookup_row;
+  assign memory_row = grant_valid ? grant_row : (other_drain ? buffer_source[9:2] : other_row);
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -196,8 +206,10 @@ module pst_cache (
   logic        g2_context;
   logic [9:0]  g2_source;
   logic [23:0] g2_time;
-  logic [3:0]  g2_row_valid;
-  logic [3:0]  g2_row_stale;
+  logic [3:0]  g2_grant_row_valid;
+  logic [3:0]  g2_grant_row_stale;
+  logic [3:0]  g2_other_row_valid;
+  logic [3:0]  g2_other_row_stale;
   logic        g2_default;
   logic [2:0]  g2_hit;
   logic [1:0]  g2_field;
@@ -221,18 +233,24 @@ module pst_cache (
     g2_context <= ~grant_valid;
     g2_source <= lookup_source;
     g2_time <= grant_valid ? grant_time : context_time;
-    g2_row_valid <= row_valid;
-    g2_row_stale <= row_stale;
+    g2_grant_row_valid <= grant_row_valid;
+    g2_grant_row_stale <= grant_row_stale;
+    g2_other_row_valid <= other_row_valid;
+    g2_other_row_stale <= other_row_stale;
     g2_default <= context_select & context_default;
     g2_hit <= lookup_hit;
     g2_field <= packet_field;
     g2_scrub_row <= scrub_row;
   end
 
-  // G2: pick the bank's valid and age-saturated bits
-  // The bank is chosen after the G1 register, so that G1 ends at the row lookup.
+  // G2: pick the row, then the bank's valid and age-saturated bits
+  logic [3:0] g2_row_valid;
+  logic [3:0] g2_row_stale;
   logic g2_entry_valid;
   logic g2_stale;
+
+  assign g2_row_valid = g2_context ? g2_other_row_valid : g2_grant_row_valid;
+  assign g2_row_stale = g2_context ? g2_other_row_stale : g2_grant_row_stale;
 
   assign g2_entry_valid = g2_row_valid[g2_source[1:0]] & ~g2_default;
   assign g2_stale = g2_row_stale[g2_source[1:0]];
@@ -375,7 +393,7 @@ module pst_cache (
       buffer_source <= packet_entry;
       buffer_packet <= 1'b1;
       buffer_field <= packet_field;
-      buffer_row_valid <= row_valid;
+      buffer_row_valid <= other_row_valid;
       buffer_u <= (packet_field == 2'd0) ? packet_data : IDENTITY_U;
       buffer_d <= (packet_field == 2'd1) ? packet_data : 64'd0;
       buffer_tq <= (packet_field == 2'd2) ? packet_data[31:0] : 32'd0;
