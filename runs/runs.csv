@@ -13,3 +13,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 12-reworked-rtl-placement,b07ffbd,place,-43.8,-1837.2,0.2,,,,flow SDC with SRAMs 80 ps early; func SDC alone -75.2 ps; shift clean; clock tree tried twice and stopped
 13-column-gate-copies,b07ffbd+,cts,,,,,,,tree trial on run 12 placement; SRAMs 22 to 110 ps early; register spread 108.2 ps; insertion 488.7 ps by the script; not repaired
 14-valid-gating-placement,dea3381,place,-107.8,-14898.6,0.4,,,,grouped valid bits; worst paths in the extrapolator G5 and G8 stages; 53.93% placed
+15-extrapolator-and-abc-target,3fbab1a,place,-59.9,-939.4,0.3,,,,G5 add and clamp per fine shift; ABC mapping rounds with a 580 ps delay constraint; worst path the G1 valid-bit row lookup
+16-lookup-split-placement,6bc124b,place,-41.1,-1169.1,-0.2,,,,grant row and other row looked up side by side; goal of -44 ps met; func SDC alone -93.2 ps; shift clean; 127568 cells
