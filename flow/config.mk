@@ -101,12 +101,13 @@ export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # Global route
-# Timing is repaired in the hook, with bounded setup effort.
+# Timing is repaired in the hook, with bounded setup effort. A setup
+# iteration costs about 10 s with incremental routing (run 17).
 export PRE_GLOBAL_ROUTE_TCL = $(PST_ROOT)/flow/route_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PST_ROOT)/flow/route_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export PST_ROUTE_REPAIR_TNS = 20
-export PST_ROUTE_REPAIR_ITERATIONS = 1500
+export PST_ROUTE_REPAIR_ITERATIONS = 100
 
 # Run
 # The metrics reports trace the clock muxes without end, so timing is

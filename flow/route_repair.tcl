@@ -13,6 +13,9 @@ proc pst_report_slack {label} {
 
 estimate_parasitics -global_routing
 pst_report_slack "before repair"
+
+# Keep the routed state before repair
+orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 global_route -start_incremental
 
 # Repair slew and capacitance first
