@@ -10,6 +10,9 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from pst_model import coef  # noqa: E402
+from pst_model.extrap import (  # noqa: E402
+    PART_LIMIT, drift_delta, extrapolate, normalize, pack_matrix, saturate, unpack_matrix,
+)
 from pst_model.ref import reference_symbols  # noqa: E402
 from pst_model.top import (  # noqa: E402
     DSP_TENTHS, L_START, RESET_TENTHS, RESET_VALUES, SLOT_TENTHS, SLOT_PHASE,
@@ -63,6 +66,17 @@ def u_word(matrix):
 def d_word(parts):
     (a_real, a_imag), (b_real, b_imag) = parts
     return coef.join_unitary((a_real, a_imag), (b_real, b_imag))
+
+
+def low_bit_shows(u, d, tq, time, scale):
+    """True when one LSB more in each drift sum changes the type 0 data.
+
+    Picks stimulus that a wrong lowest bit of the drift product would fail.
+    """
+    result = extrapolate(u, d, tq, True, False, time, scale)
+    raised = [saturate(u_part + drift_delta(d_part, result["age"], scale) + 1, PART_LIMIT)
+              for u_part, d_part in zip(unpack_matrix(u), unpack_matrix(d))]
+    return coef.unitary_data(result["u_ext"]) != coef.unitary_data(pack_matrix(normalize(raised)))
 
 
 def loop_done(last, beats, passes):
@@ -639,7 +653,32 @@ def run_drift():
     build.burst(cycle, unitary(math.acos(0.6), 0, 0), bind=420)
     cycle += 31 + L_START + 512 + 400
     cycle = build.read_entry(cycle, 420)
-    scenario.end_cycle = cycle + 400
+
+    # Drift scale 0 with saturated ages, where one LSB of a drift sum reaches
+    # type 0. Entry 430 has D = 0, entry 431 has D = 0 in its real part of a.
+    # A t_last one unit after the grant wraps the age past 2^22. The burst of
+    # entry 432 puts the scale into effect, and its grant comes before the
+    # DRIFT write, because a grant between the write and the burst start is
+    # refused.
+    start = cycle + 160
+    build.slot(start, 432, (t0 + 3900) << 8, advance=120)
+    build.configure(start - 100, DRIFT=0x0010_0000)
+    build.burst(start, build.random_entry(), bind=432)
+    cycle = start + 40
+    grant_time = t0 + 4000
+    tq = ((grant_time + 1) << 8) | 0x70
+    for entry, drift in ((430, 0), (431, d_word(((0, 250), (-180, 90))))):
+        candidates = (u_word(build.random_entry()) for _ in range(50))
+        u = next((u for u in candidates if low_bit_shows(u, drift, tq, grant_time, 0)), None)
+        if u is None:
+            raise ValueError(f"drift: no U of entry {entry} shows the lowest drift bit")
+        cycle = build.write_entry(cycle, entry, u=u, d=drift or None, tq=tq)
+    cycle += 40
+    for entry in (430, 431):
+        build.empty_slot(cycle, entry, grant_time << 8)
+        cycle += 40
+    cycle = max(cycle, start + 31 + L_START + 512) + 400
+    scenario.end_cycle = cycle
     return build
 
 

@@ -76,7 +76,7 @@ def extrap_vectors(generator):
 OP = {"grant": 1, "context": 2, "writeback": 3, "packet_read": 4, "packet_write": 5, "quarter": 6,
       "idle": 7, "reset": 8, "wait": 9, "case": 10, "end": 11, "scale": 12, "cover": 13}
 COVER = {"grant forward": 0, "context forward": 1, "scrub buffered": 2, "clear over mark": 3,
-         "accept waits": 4, "after reset": 5}
+         "accept waits": 4, "after reset": 5, "load beside mark": 6}
 UNITS_PER_SECOND = 1e9 / 819.2
 
 
@@ -345,6 +345,35 @@ def cache_commands(generator):
     stream.wait()
     stream.cover("scrub buffered")
     stream.cover("clear over mark")
+
+    # A write during a later sweep clears only its own age-saturated bit. The
+    # marked entries share their five low address bits with written entries
+    # of other groups, and a write-back every third cycle lands writes in the
+    # cycles in which the sweep passes the marked groups.
+    stream.case("stale_group")
+    marked = [32 * group + 5 for group in range(8, 16)]
+    others = [32 * group + 5 for group in range(16, 32)]
+    for source in marked:
+        write(source, IDENTITY_U, d, (1 << 22) << 8)
+    for source in others:
+        write(source, IDENTITY_U, d, (7 << 21) << 8)
+    stream.wait()
+    stream.quarter(0)
+    stream.wait()
+    for source in marked:
+        stream.packet_read(source, 2)
+    stream.wait()
+    stream.quarter(1)
+    for step in range(160):
+        write(others[step % len(others)], IDENTITY_U, d, (7 << 21) << 8)
+        stream.idle(2)
+    stream.wait()
+    for source in marked + others:
+        stream.packet_read(source, 2)
+    for source in marked:
+        stream.grant(source, (1 << 22) + 100)
+    stream.wait()
+    stream.cover("load beside mark")
 
     # requests that find the cache clock stopped wait for the gate
     stream.case("gated_clock")

@@ -19,7 +19,7 @@ echo "generating vectors from the model"
 python3 "$here/gen_vectors.py" "$work" || { echo "FAIL vector generation"; exit 1; }
 
 sources="$rtl/pst_extrap.sv $rtl/pst_extrap_multiplier.sv $rtl/pst_extrap_compress.sv $rtl/pst_rsqrt_seed.sv"
-flags="--binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique"
+flags="--binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique"
 
 echo "building the extrapolator bench"
 verilator $flags --top-module tb_extrap -Mdir "$work/obj_extrap" -o tb_extrap \
@@ -35,13 +35,14 @@ verilator $flags --top-module tb_cache -Mdir "$work/obj_cache" -o tb_cache \
 status=0
 
 echo "running the extrapolator sweep"
-"$work/obj_extrap/tb_extrap" +vectors="$work/extrap.hex" | tee "$work/extrap.log" | grep -v "^- "
+# A hung bench ends at the time limit and fails, since its PASS line is missing.
+timeout 600 "$work/obj_extrap/tb_extrap" +vectors="$work/extrap.hex" | tee "$work/extrap.log" | grep -v "^- "
 grep -q "^PASS extrap_sweep" "$work/extrap.log" || status=1
 
 # each seed starts the memories and registers from other random contents
 for seed in 1 2 3; do
   echo "running the cache bench, start state seed $seed"
-  "$work/obj_cache/tb_cache" +vectors="$work/cache.hex" +verilator+rand+reset+2 +verilator+seed+$seed \
+  timeout 600 "$work/obj_cache/tb_cache" +vectors="$work/cache.hex" +verilator+rand+reset+2 +verilator+seed+$seed \
     | tee "$work/cache_$seed.log" | grep -v "^- "
   grep -q "^PASS cache_bench" "$work/cache_$seed.log" || status=1
 done

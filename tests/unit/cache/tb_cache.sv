@@ -155,6 +155,7 @@ module tb_cache;
   int cover_context_forward;
   int cover_scrub_buffered;
   int cover_clear_beats_mark;
+  int cover_load_beside_mark;
   int cover_accept_waits_for_edge;
   int cover_first_after_reset;
   logic reset_before = 1'b1;
@@ -217,6 +218,7 @@ module tb_cache;
   int ip = 1;
   int hold = 0;
   int waited = 0;
+  int stalled = 0;
   logic finished = 1'b0;
   logic immediate_context = 1'b0;
   logic immediate_writeback = 1'b0;
@@ -272,6 +274,10 @@ module tb_cache;
     end
     if (dut.load && dut.scrub_mark[dut.load_source[1:0]] && dut.g2_scrub_row == dut.load_source[9:2]) begin
       cover_clear_beats_mark++;
+    end
+    if (dut.load && dut.g2_scrub && gate_enable && dut.g2_scrub_row[7:3] != dut.load_source[9:5]
+        && dut.entry_stale[{dut.g2_scrub_row[7:3], dut.load_source[4:0]}]) begin
+      cover_load_beside_mark++;
     end
 
     // grant results; outputs mean nothing while the cache is in reset
@@ -368,11 +374,22 @@ module tb_cache;
     outstanding = (context_request && !context_accept) || (writeback_request && !writeback_accept)
                   || (packet_request && !packet_accept);
     issue = !finished;
+    if (!outstanding) begin
+      stalled = 0;
+    end
     if (hold > 0) begin
       hold--;
       issue = 1'b0;
     end else if (outstanding) begin
       issue = 1'b0;
+      // A request that is never accepted would hang the bench, so end it here.
+      stalled++;
+      if (stalled > WAIT_LIMIT) begin
+        fail("request never accepted");
+        close_case();
+        $display("FAIL cache_bench: request held for %0d cycles", WAIT_LIMIT);
+        $finish;
+      end
     end else if (rst && commands[ip-1][7:0] == OP_RESET) begin
       rst <= 1'b0;
     end
@@ -451,7 +468,8 @@ module tb_cache;
             2: count = cover_scrub_buffered;
             3: count = cover_clear_beats_mark;
             4: count = cover_accept_waits_for_edge;
-            default: count = cover_first_after_reset;
+            5: count = cover_first_after_reset;
+            default: count = cover_load_beside_mark;
           endcase
           $display("  cover %s: %0d", name_of(command[10*64 +: 128]), count);
           if (count == 0) begin
