@@ -9,23 +9,21 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![placed layout, run 09](runs/images/placed-09.png)
+![placed layout, run 16](runs/images/placed-16.png)
 
-**Status: not signed off.** The first full pass (run 09) went through
-clock tree synthesis and global routing, and was stopped in detailed
-routing, so there is no GDS and no `signoff` verdict on a final database
-yet. Every sign-off check that needs one stands open in `signoff/pending`.
-Placed setup timing met its stage goal once (run 12) and missed it on the
-next placement (run 14, -107.8 ps in the extrapolator), the clock tree
-misses its insertion and skew budgets, and idle power was 28% of full load
-against 15% before the valid bits got clock gates.
+**Status: not signed off.** The RTL of this commit placed within the
+stage goal (run 16: -41.1 ps against -44 ps, shift clean), and its clock
+tree was repaired to -0.8 ps setup and +8.4 ps hold on placement
+parasitics (run 18). Global routing had no overflow, but on global-route
+parasitics setup is -218.9 ps and hold -175.7 ps before repair, and the
+repair there did not finish. There is no detailed route, GDS or `signoff`
+verdict on a final database yet. Every check that needs one stands open in
+`signoff/pending`. The clock tree misses its insertion and skew budgets.
 
 The bench and mutant figures come from the commit that holds this README.
-The routed-stage figures and the picture come from run 09
-(`runs/09-first-full-pass.rst`), built from commit 97ffea9: the RTL of
-commit 4ae9c18 with the flow of that time. The placed figures of runs 12
-and 14 come from commits b07ffbd and dea3381. No flow of this commit has
-been routed.
+The placed figures and the picture come from run 16 (commit 6bc124b, the
+RTL of this commit), the tree and global-route figures from run 18 (the
+same RTL with the flow of commit 621b6dc). Runs 09 to 14 are earlier RTL.
 
 ## Targets
 
@@ -34,50 +32,42 @@ been routed.
 | grant to extrapolated matrix | 13 cycles at most | 13 | bench, every run with grants | met |
 | gradient loop round trip | 9 cycles at most | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | bench run workload | met |
-| `clk_dsp` 1.125 GHz, setup at SS with OCV, placed | -44 ps or better (stage goal) | -107.8 ps at this RTL (run 14); -43.8 ps at commit b07ffbd (run 12), -75.2 ps there without the SRAM offset | runs 14 and 12, ideal clocks, SRAM clock modelled 80 ps early | open: met in run 12, missed in run 14 |
-| shift mode, placed | clean | setup +4,011.9 ps, hold +0.3 ps at FF | run 12, shift SDC | met |
-| setup at SS, routed | slack 0 or more | -259.4 ps at global route, no repair | run 09, global-route parasitics | open |
-| hold at FF, routed | slack 0 or more | -105.7 ps at global route | run 09 | open |
-| `clk_dsp` insertion delay | 350 ps at most | 605.0 ps (run 09, repaired); 488.7 ps (run 13 trial, unrepaired) | `make measure-clock_tree` | open |
-| `clk_dsp` skew | 80 ps at most | 238.3 ps (run 09); 113.3 ps (run 10 trial), 125.3 ps (run 13 trial) | as above | open |
-| scheduled offsets | within +/-150 ps, with the path served | -64 to +102 ps at the SRAM clock pins, against -100 and -60 ps planned | `make measure-clock_offsets`, run 09 | within the limit, schedule not built |
-| hold buffers | 10% of cell area at most | 4.40% | `make measure-hold_buffers`, run 09 after the tree | met after the tree, not routed |
-| idle power | 15% of full load at most | 28.34% (8.25 of 29.10 mW, typical corner) | `make measure-power`, run 09 after the tree | open |
-| SLVT share | 28% of cells at most | 5.33% | `make measure-slvt_share`, run 09 after the tree | met after the tree, not routed |
-| outline | 1.6:1 at 54% utilization | 279.072 x 174.420 um core, 53.93% placed (run 14); 56.06% after the tree (run 09) | `make check_floorplan`, `make measure-utilization` | open, not frozen |
+| `clk_dsp` 1.125 GHz, setup at SS with OCV, placed | -44 ps or better (stage goal) | -41.1 ps (run 16); -93.2 ps with the func SDC alone, which has no SRAM offset | run 16, ideal clocks, SRAM clock modelled 80 ps early | met |
+| shift mode, placed | clean | setup +3,953.1 ps, hold +0.2 ps at FF | run 16, shift SDC | met |
+| setup at SS, routed | slack 0 or more | -0.8 ps after the tree (placement parasitics); -218.9 ps at global route before repair | run 18 | open |
+| hold at FF, routed | slack 0 or more | +8.4 ps after the tree; -175.7 ps at global route before repair | run 18 | open |
+| `clk_dsp` insertion delay | 350 ps at most | 551.7 ps | `make measure-clock_tree`, run 18 after the tree | open |
+| `clk_dsp` skew | 80 ps at most | 131.6 ps | as above | open |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -160.0 to -102.8 ps (two beyond the limit), read slack +5.9 ps with and -149.2 ps without; buffer row not measured (script stops) | `make measure-clock_offsets`, run 18 | open |
+| hold buffers | 10% of cell area at most | 3.34% | `make measure-hold_buffers`, run 18 after the tree | met after the tree, not routed |
+| idle power | 15% of full load at most | 28.34% in run 09; not measured on this RTL (Verilator internal error on the run 18 netlist) | `make measure-power` | open |
+| SLVT share | 28% of cells at most | 6.35% | `make measure-slvt_share`, run 18 after the tree | met after the tree, not routed |
+| outline | 1.6:1 at 54% utilization | 282.096 x 176.310 um core, 54.05% placed (run 16); 55.94% after the tree (run 18) | `make check_floorplan`, `make measure-utilization` | open, not frozen |
 | signal layers | M1 to M7 | flow routes M2 to M7 | `flow/config.mk` | not routed |
 | static IR drop | 3% a rail at most | not measured | feed points in `signoff/pst_ir_sources.toml` | open |
-| placed cells | about 50,000 planned | 121,099 synthesized at S = 1 | run 14 | plan corrected, see the specification's Size |
+| placed cells | about 50,000 planned | 127,568 synthesized at S = 1 | run 16 | plan corrected, see the specification's Size (121,099 there, run 14) |
 | scan | 16 chains, 15 balanced within 5% | 15 x 801 or 802 flops, 1 x 244; shift test passes | scan shift test on run 09's clock-tree netlist | met after the tree, not routed |
 
 ## Open items
 
-- Detailed routing, GDS, the hand-off views (LEF, Liberty, SPEF) and the
-  whole `signoff` run. Run 09's detailed route ended its first iteration
-  with 37,617 violations after 52 minutes at 39.7 GB and was stopped.
-  Global routing had no overflow (20.2% of resources, M2 at 37.8%).
-- Setup: at global route (run 09) the worst paths run from the TQ macros
-  through the scrub comparison into the 1,024 age-saturated bits (-259.4
-  ps), so placement parasitics are far too hopeful here. At placement (run
-  12) the valid-bit row lookup was the worst path (-43.8 ps); in run 14 the
-  extrapolator's G5 to G6 and G7 to G8 stages are (-107.8 ps). Placement
-  moves unchanged paths by 50 to 110 ps between runs (run 11), so those
-  stages need restructuring.
-- Clock tree (DR-09): run 09's tree misses insertion and skew. The scripts
-  of this commit split the cache root gate by region (run 10: register
-  spread 73.2 ps on run 09's placement) and clock each column of SRAMs from
-  its own copy of the root gate (run 13: SRAMs 22 to 110 ps early on run
-  12's placement). Insertion is still 435.5 ps on the flow's estimate
-  (488.7 ps by the measurement script, which takes the platform's clock
-  wire resistance), and three cache SRAMs sit beyond -150 ps by the
-  script. These trees have not been repaired or routed.
-- Idle power: in run 09 the 2,048 valid and age-saturated bits and the
-  trunk to the root gates ran in idle. The bits are now written in groups
-  of 32 with leaf clock gates (64 gates; 424 ungated always-on flops
-  instead of 2,472 in synthesis); the power has not been measured again.
-- Mutants: bars met; seven survivors, four argued in `doc/verification.rst`
-  as invisible at the ports and three from the timing rework not answered
-  yet.
+- Global route and beyond (run 18): on global-route parasitics the
+  extrapolator's stages lose up to 219 ps. Adjacent stages hang on
+  different copies of the cache root gate, which drift 84 ps apart on
+  routed clock nets, and long data nets on M2 and M3 cost three times the
+  placement estimate. Repair there is slow (about 10 s an iteration).
+  Detailed routing, GDS, the hand-off views and the whole `signoff` run
+  remain.
+- Clock tree (DR-09): insertion 551.7 ps and skew 131.6 ps by the
+  measurement script; two cache SRAMs beyond -150 ps; the script stops on
+  the buffer SRAM row.
+- Idle power has not been measured on this RTL: Verilator 5.046 stops with
+  an internal error on the run 18 netlist.
+- Mutants: bars met (27 of 30, 16 of 20 in control). `packet_read_take`
+  stuck at 0 is visible at the ports through the scrub window but needs
+  packet spacing that the model refuses; it is listed in
+  `doc/verification.rst` with the other survivors.
+- The specification's Size section still gives run 14's 121,099 cells;
+  this RTL synthesizes to 127,568 (run 16).
 - `signoff/pending` lists each open check with its reason.
 
 ## Using the repository
