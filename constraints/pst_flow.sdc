@@ -76,7 +76,11 @@ set_false_path -hold -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
 
 # Reset
+# The tester drives rst_n against clk_scan, as in the shift constraints, so
+# repair meets its removal check at the reset synchronisers. Launched by
+# clk_scan, it reaches no functional capture, since the clock groups cut those.
+set outside [at_mean_arrival clk_scan]
+set_input_delay {*}$outside -max 5000 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
 # Bound rst_n like a crossing, because it is asynchronous and is released through a synchroniser in each domain
 set_max_delay -ignore_clock_latency 888.89 -from [get_ports rst_n]
-# Cut hold on rst_n, since its release is resynchronised
-set_false_path -hold -from [get_ports rst_n]

@@ -19,7 +19,9 @@ orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
 global_route -start_incremental
 
 # Repair slew and capacitance first
-repair_design -verbose
+# The margins cover the longer routed wires, which put 56 pins over the
+# slew limit at sign-off after a repair without them (run 19).
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 
 # Repair setup within a fixed effort
 # The repair that the flow runs here stalled for 20 minutes at one path

@@ -237,6 +237,7 @@ proc ::scan_free_output {net} {
 # through an AND with scan_en to scan_out
 set scan_enable [::scan_input_net [$block findBTerm scan_en]]
 set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set port_buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 set lengths {}
 set index 0
 foreach entry $chains {
@@ -254,15 +255,28 @@ foreach entry $chains {
     $shift connect $previous
     set previous [::scan_output_net $inst]
   }
-  set out_net [[::scan_port scan_out $index] getNet]
+  set out_port [::scan_port scan_out $index]
+  set out_net [$out_port getNet]
   ::scan_free_output $out_net
   set gate [odb::dbInst_create $block $and_master scan_out_gate_$index]
+  set gated_net [odb::dbNet_create $block scan_out_gated_$index]
   [$gate findITerm A] connect $previous
   [$gate findITerm B] connect $scan_enable
-  [$gate findITerm Y] connect $out_net
+  [$gate findITerm Y] connect $gated_net
   lassign [[lindex $chain end] getLocation] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # Drive the port from a buffer beside its pin
+  set port_buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$index]
+  [$port_buffer findITerm A] connect $gated_net
+  [$port_buffer findITerm Y] connect $out_net
+  set pin_box [$out_port getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+  $port_buffer setLocation $x $y
+  $port_buffer setPlacementStatus PLACED
   puts [format "scan_stitch: chain %2d %-8s %5d flops  %s to %s" $index $domain [llength $chain] \
     [[lindex $chain 0] getName] [[lindex $chain end] getName]]
   if {$domain eq "clk_dsp"} {
