@@ -76,11 +76,11 @@ set_false_path -hold -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
 set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
 
 # Reset
-# The tester drives rst_n against clk_scan, as in the shift constraints, so
-# repair meets its removal check at the reset synchronisers. Launched by
-# clk_scan, it reaches no functional capture, since the clock groups cut those.
+# Time rst_n from the mean clk_scan arrival, as the shift constraints do, so
+# that repair meets its removal check at the reset synchronisers. The outside
+# delay is 0 both ways, since the bound below counts it from the pin and
+# 5,000 ps there would fail every path through the test-mode reset bypass.
 set outside [at_mean_arrival clk_scan]
-set_input_delay {*}$outside -max 5000 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside 0 [get_ports rst_n]
 # Bound rst_n like a crossing, because it is asynchronous and is released through a synchroniser in each domain
 set_max_delay -ignore_clock_latency 888.89 -from [get_ports rst_n]

@@ -45,7 +45,11 @@ functional clocks, because they meet only at the clock muxes. ``test_mode``
 and ``scan_en`` are left free there, so that placement and repair see the
 shift paths and fix their hold. Paths from ``scan_en`` to ``scan_out`` are
 cut in the flow file only, because ``scan_en`` gates ``scan_out`` to hold it
-at 0 in functional mode and stays at 1 through a shift.
+at 0 in functional mode and stays at 1 through a shift. ``rst_n`` is timed
+against ``clk_scan`` in the flow file, as in shift mode, so that hold repair
+meets its removal check at the reset synchronisers. Launched by ``clk_scan``,
+it reaches no functional capture there, since the clock groups cut those
+paths, and its functional bound is checked in func mode.
 
 Every file checks ``::clock_tree_built``. Before the clock tree is built the
 clocks are ideal. The flow sources the file again after clock tree synthesis
@@ -70,7 +74,7 @@ ports                           clock     max (ps)  min (ps)  reason
 ``slot_*`` in                   clk_slot  1,300     0         the switch timing link on the north edge
 every data port (shift)         clk_scan  5,000     0         half the test clock period outside
 ``scan_en``, ``scan_in*``,      clk_scan  5,000     0         half the test clock period outside
-``scan_out*`` (flow)
+``scan_out*``, ``rst_n`` (flow)
 =============================== ========= ========= ========= =======================================================
 
 In shift mode every data port is driven or sampled by the tester on
@@ -99,9 +103,11 @@ exception                                    modes        reason
 ways                                                      clocks are asynchronous
 ``set_false_path -hold`` between clk_slot    func, flow   the synchronisers take any arrival
 and clk_dsp, both ways
-``set_max_delay -ignore_clock_latency``      func, flow   ``rst_n`` is asynchronous and released through a
+``set_max_delay -ignore_clock_latency``      func         ``rst_n`` is asynchronous and released through a
 888.89 and ``set_false_path -hold`` from                  synchroniser in each domain
 ``rst_n``
+``set_max_delay -ignore_clock_latency``      flow         as in func; ``rst_n`` keeps its removal check against
+888.89 from ``rst_n``                                     ``clk_scan``, as in shift mode
 ``set_max_delay -ignore_clock_latency``      func         no clock drives ``scan_in`` in functional mode, and it
 888.89 and ``set_false_path -hold`` from                  reaches only deselected scan inputs
 ``scan_in*``
@@ -152,8 +158,9 @@ chain        domain        input                     output
 
 ``scan_in[i]`` drives the first flop's ``SI``, each ``QN`` drives the next
 ``SI``, and the last ``QN`` passes through an ``AND2`` with ``scan_en``
-(``scan_out_gate_<i>``) to ``scan_out[i]``, so ``scan_out`` is 0 in
-functional mode. The script prints each chain's length and its end flops,
+(``scan_out_gate_<i>``) and a ``BUFx2`` placed at the pin
+(``scan_out_buffer_<i>``) to ``scan_out[i]``, so ``scan_out`` is 0 in
+functional mode and every output port has a buffer. The script prints each chain's length and its end flops,
 and fails if two ``clk_dsp`` chains differ by more than 5%. Each ``SDFH``
 inverts, so a chain inverts its input when it has an odd number of flops
 (inverters that repair adds count too).

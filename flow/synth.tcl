@@ -7,6 +7,13 @@ hierarchy -check -top $::env(DESIGN_NAME)
 # Keep the kit cells and macros that the RTL instantiates
 setattr -set keep 1 t:*_ASAP7_75t_* t:fakeram*
 
+# Map register arrays to flops
+# The frontend reads each unpacked array as a memory. Left to synth, the
+# memory passes join its words into wider ones, and the flops take the
+# joined word's name, which no longer pairs with the RTL's register.
+memory_collect
+memory_map
+
 # Elaborate and optimize
 set synth_args [concat $::env(SYNTH_ARGS) -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v]
 if {$::env(SYNTH_HIERARCHICAL)} {
