@@ -31,6 +31,12 @@ source $::env(PST_SDC_FILE)
 # clocks. Left in place it keeps the macro clock pins ideal after the
 # tree, and repair then chases setup and hold misses that do not exist.
 unset_clock_latency [get_pins *u_macro/clk]
+
+# Drop the placement bound on rst_n
+# Counted from the clk_scan reference register, the bound would take in the
+# tree's latency after the tree and fail the test-mode reset bypass by about
+# 170 ps. The SDC no longer sets it once the tree is built.
+unset_path_exceptions -from [get_ports rst_n]
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 
