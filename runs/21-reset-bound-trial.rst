@@ -40,5 +40,29 @@ hold WNS (FF)       +0.1 ps          +0.4 ps
 Worst path from ``rst_n`` at SS, through the reset bypass to
 ``u_cache.entry_valid[123]``: 483.2 ps arrival against 854.0 ps required
 (+370.8 ps). Removal at ``u_dsp_reset.u_stage2`` at FF: +58.0 ps on ideal
-clocks. The larger TNS comes from the placer's weighting, so the next run
-placed again from synthesis.
+clocks. The larger TNS comes from the placer's weighting, so the flow was started
+again from synthesis with commit 91ccd0c. That placement is the one of run
+22. Its tree stage then read, before and after repair:
+
+::
+
+    tns max -544337.69          tns max -107086.16
+    wns max -340.67             wns max -89.69
+    worst slack min -179.73     worst slack min 5.11
+
+Most of the misses were again false. The bound on ``rst_n`` is a
+``set_max_delay -ignore_clock_latency``, but the port delay now counts from
+the ``clk_scan`` reference register, whose latency is not a clock latency to
+the timer. After the tree that register's 609 ps of arrival at SS entered
+every path through the reset bypass (``rst_n`` to
+``u_stokes.solver.normalize``: 1,044.5 ps against 871.1 ps, -173.3 ps), and
+repair spent its effort there while the worst real path
+(``u_cache.g2_source[1]`` to ``u_cache.u_extrap.g3_age[20]``) stayed at
+-134.0 ps.
+
+Commit b5a3c3f keeps the bound until the tree is built, when the reference
+has no latency, and the tree hook removes it after sourcing the constraints
+again. On this tree, with the bound removed, setup read -134.0 ps (TNS
+-18,611.6 ps) at SS, and the worst paths were real. The placement does not
+change, since the constraints before the tree are the same, so the tree
+stage was run again on it.
