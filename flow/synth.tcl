@@ -9,8 +9,9 @@ setattr -set keep 1 t:*_ASAP7_75t_* t:fakeram*
 
 # Map register arrays to flops
 # The frontend reads each unpacked array as a memory. Left to synth, the
-# memory passes join its words into wider ones, and the flops take the
-# joined word's name, which no longer pairs with the RTL's register.
+# memory passes join its words into wider ones and drop constant bit lanes,
+# so the flops take a new word's name and bit number, which no longer pair
+# with the RTL's register.
 memory_collect
 memory_map
 
