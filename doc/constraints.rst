@@ -45,11 +45,17 @@ functional clocks, because they meet only at the clock muxes. ``test_mode``
 and ``scan_en`` are left free there, so that placement and repair see the
 shift paths and fix their hold. Paths from ``scan_en`` to ``scan_out`` are
 cut in the flow file only, because ``scan_en`` gates ``scan_out`` to hold it
-at 0 in functional mode and stays at 1 through a shift. ``rst_n`` is timed
-against ``clk_scan`` in the flow file, as in shift mode, so that hold repair
-meets its removal check at the reset synchronisers. Launched by ``clk_scan``,
-it reaches no functional capture there, since the clock groups cut those
-paths, and its functional bound is checked in func mode.
+at 0 in functional mode and stays at 1 through a shift.
+
+``rst_n`` is timed against ``clk_scan`` in the flow file with 0 ps of outside
+delay, so that hold repair meets its removal check at the reset
+synchronisers as shift mode has it. Launched by ``clk_scan``, it reaches no
+functional capture there, since the clock groups cut those paths. Its
+one-period bound stands in the flow file only until the tree is built. The
+bound counts from the reference register's arrival, which after the tree
+adds about 600 ps of latency at SS and would fail every path through the
+test-mode reset bypass, so the tree hook removes it and func mode checks it
+at sign-off.
 
 Every file checks ``::clock_tree_built``. Before the clock tree is built the
 clocks are ideal. The flow sources the file again after clock tree synthesis
@@ -74,7 +80,8 @@ ports                           clock     max (ps)  min (ps)  reason
 ``slot_*`` in                   clk_slot  1,300     0         the switch timing link on the north edge
 every data port (shift)         clk_scan  5,000     0         half the test clock period outside
 ``scan_en``, ``scan_in*``,      clk_scan  5,000     0         half the test clock period outside
-``scan_out*``, ``rst_n`` (flow)
+``scan_out*`` (flow)
+``rst_n`` (flow)                clk_scan  0         0         the removal reference; its bound is the exception below
 =============================== ========= ========= ========= =======================================================
 
 In shift mode every data port is driven or sampled by the tester on
@@ -106,8 +113,9 @@ and clk_dsp, both ways
 ``set_max_delay -ignore_clock_latency``      func         ``rst_n`` is asynchronous and released through a
 888.89 and ``set_false_path -hold`` from                  synchroniser in each domain
 ``rst_n``
-``set_max_delay -ignore_clock_latency``      flow         as in func; ``rst_n`` keeps its removal check against
-888.89 from ``rst_n``                                     ``clk_scan``, as in shift mode
+``set_max_delay -ignore_clock_latency``      flow, before as in func, until the reference register carries the
+888.89 from ``rst_n``                        the tree     tree's latency; ``rst_n`` keeps its removal check
+                                                          against ``clk_scan``, as in shift mode
 ``set_max_delay -ignore_clock_latency``      func         no clock drives ``scan_in`` in functional mode, and it
 888.89 and ``set_false_path -hold`` from                  reaches only deselected scan inputs
 ``scan_in*``

@@ -296,7 +296,9 @@ Clocks), the flat synthesis of the same RTL gives 127,105 cells (run 09).
 The timing rework of the grant path brings it to 123,580 cells (run 12),
 and the grouped valid bits to 121,099 cells (run 14). The extrapolator's
 carry-select shift stage and the cache's side-by-side row lookups bring it to
-127,568 cells (run 16), which is the planned size.
+127,568 cells (run 16). Register arrays mapped to flops ahead of the memory
+passes, so that each flop keeps its register's name, add 1,125 cells, for
+128,693 cells and 25,536.9 um2 (run 22), which is the planned size.
 
 Floorplan
 =========
