@@ -19,3 +19,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 18-tree-and-global-route,621b6dc,global route,-218.9,-91813.0,-175.7,0,,,tree on run 16 placement repaired to -0.8 ps and hold +8.4 ps; global route 22.7% no overflow; slack before repair; repair not finished
 20-frozen-outline-placement,368df27,place,-61.0,-1949.5,0.1,,,26680,frozen outline 666 rows (287.712 x 179.820 um core); 51.57% placed; worst path the Stokes pair stage
 19-resistance-aware-route,210acb7,route (2 iterations),0.5,,3.6,0,3811,27902,resistance-aware global route -15.9 ps after repair; detailed route stopped after 2 iterations; sign-off func setup +0.5 ps SS and hold +3.6 ps FF; shift hold -25.5 ps at ports
+21-reset-bound-trial,f728b6a,cts,-5149.8,-8110604.5,-179.7,,,,rst_n on clk_scan with 5000 ps outside delay under a one-period bound; every reset bypass path false at -5.1 ns; again at 91ccd0c the reference register's 609 ps latency entered the bound; stopped in the tree repair both times
+22-frozen-outline-pass,b5a3c3f,route (1 iteration),-8.1,-13.6,0.6,0,32287,27963,frozen outline; register arrays keep their names; rst_n removal and scan_out buffers in the flow; global route -19.7 ps after repair; sign-off by group: shift and hold met at every corner, func setup -8.1 ps at SS on 3 endpoints
