@@ -76,6 +76,8 @@ corners        pass
 placement      pass
 structure      pass
 crossings      pass (``rst_n`` in shift mode listed as ``other``)
+grid           pass
+macros         pass
 antenna        N/A, the kit has no antenna rules
 ============== ============================================================
 
@@ -104,6 +106,16 @@ The project's measurements on the final database with its SPEF: utilization
 (pass), cache SRAM offsets -142.0 to -78.0 ps and buffer SRAM offsets -140.3
 to -139.3 ps (within +/-150 ps), hold buffers 3.37% of standard-cell area,
 SLVT 8.11% of cells.
+
+``signoff run --early`` on the placed database passes sdc (24 of 24),
+constrained (19 of 19), exceptions (3 of 3), placement and lock. The scan
+shift test (``make scan-shift``) passes on the final netlist: 16 chains,
+12,245 scan flops, 1,611 bits flushed with no error.
+
+The idle power measurement did not run. Verilator 5.046 stopped building
+the gate-level bench on the final netlist with an internal error
+(``V3Localize.cpp:210: AstVarRef not under function``), and with
+``-fno-localize`` it crashed (exit 139). The figure stays run 18's.
 
 Not run on this database: the whole ``signoff`` run, gatesim, ir, drc, lvs,
 power and the project group.

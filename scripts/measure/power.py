@@ -329,9 +329,8 @@ def main():
     # Verilator 5.046 in V3Localize on the clock-tree netlist of run 16, past 5 GB. The models are
     # marked tracing_off and expand() carries each net's activity to its pins. Trace names that begin
     # with an underscore, as most net names here do, and compile the once-only code without
-    # optimization, which shortens the build to minutes. On the final netlist of run 22 V3Localize
-    # still stopped with an internal error, so that pass is turned off
-    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-fno-localize", "-Wno-fatal", "-Wno-lint",
+    # optimization, which shortens the build to minutes
+    run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
          "-Wno-style", "-j", "4", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "--top-module", "power_top",
          "-Mdir", str(work / "bench"), "-o", "sim"] + [str(source) for source in sources], work / "build.log")
 

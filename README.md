@@ -18,7 +18,9 @@ extraction and the GDS. The detailed route was stopped after its first
 iteration (42 minutes, 40 GB) with 32,287 violations, so the route is not
 clean, and routing, drc and lvs stay open. On the routed database,
 `signoff` passes hold, removal and setup in shift mode and hold in func
-mode at SS, TT and FF, and every slew, capacitance and port-buffer item.
+mode at SS, TT and FF, and every slew, capacitance and port-buffer item,
+and its placement, grid, macros, structure, crossings, parasitics and
+corners checks pass.
 Func setup misses by 8.1 ps at SS on three endpoints of the extrapolator's
 G6 to G7 stage. The whole `signoff` run has not been made, so
 `runs/signoff.csv` is not written, and gatesim, ir, clocks, sdc,
@@ -50,14 +52,14 @@ constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass
 | `clk_dsp` skew | 80 ps at most | 67.7 ps (362.5 to 430.2 ps) | as above | met |
 | scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -142.0 to -78.0 ps (read slack +29.2 ps with, -66.4 ps without); buffer SRAMs -140.3 to -139.3 ps (planned -60, read slack +420.0 ps with, +262.8 ps without) | `make measure-clock_offsets`, run 22 with its SPEF | met |
 | hold buffers | 10% of cell area at most | 3.37% (602.9 of 17,902.6 um2) | `make measure-hold_buffers`, run 22 | met |
-| idle power | 15% of full load at most | 16.33% (3.846 of 23.550 mW at TT) on run 18's tree; not measured on run 22 | `make measure-power`, run 18 | open |
+| idle power | 15% of full load at most | 16.33% (3.846 of 23.550 mW at TT) on run 18's tree; on run 22's final netlist Verilator 5.046 stops building the bench (internal error in V3Localize, and a crash with that pass off), so no figure | `make measure-power`, run 18 | open |
 | SLVT share | 28% of cells at most | 8.11% (8.70% of area) | `make measure-slvt_share`, run 22 | met |
 | outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.05% | `make measure-utilization`, run 22 | met |
 | signal layers | M1 to M7 | M2 to M7 | `flow/config.mk` | met |
 | detailed route | no violation | 32,287 violations after the first iteration | run 22 | open |
 | static IR drop | 3% a rail at most | not judged on run 22 | `signoff` ir | open |
 | placed cells | about 50,000 planned | 128,693 synthesized at S = 1 | run 22 | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops) in run 22; the shift test passed on run 19's netlist and has not finished on run 22's | `make scan-shift` | met on run 19 |
+| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 22 | met |
 
 ## Open items
 
@@ -78,7 +80,10 @@ constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass
   the root gates, and the tree builder's delay buffers add up to two
   `BUFx24` stages on the ungated branches.
 - Idle power is 16.33% of full load on run 18's tree. 62.7% of idle power
-  is the `clk_dsp` tree ahead of every clock gate.
+  is the `clk_dsp` tree ahead of every clock gate. The measurement could not
+  be repeated on run 22's final netlist: Verilator 5.046 stops in V3Localize
+  while building the gate-level bench, and crashes (exit 139) with
+  `-fno-localize`.
 - The flow's hold repair sees `clk_scan` reach both ends of the grant FIFO
   crossing through the two clock muxes, and strings up to 15 hold buffers
   on those paths (0.47 ns of data path against a one-period bound, so
