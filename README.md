@@ -20,7 +20,8 @@ clean, and routing, drc and lvs stay open. On the routed database,
 `signoff` passes hold, removal and setup in shift mode and hold in func
 mode at SS, TT and FF, and every slew, capacitance and port-buffer item,
 and its placement, grid, macros, structure, crossings, parasitics and
-corners checks pass.
+corners checks pass. On the placed database, `signoff` rtl and equiv pass
+now that synthesis keeps each register array's flop names.
 Func setup misses by 8.1 ps at SS on three endpoints of the extrapolator's
 G6 to G7 stage. The whole `signoff` run has not been made, so
 `runs/signoff.csv` is not written, and gatesim, ir, clocks, sdc,
