@@ -78,6 +78,12 @@ structure      pass
 crossings      pass (``rst_n`` in shift mode listed as ``other``)
 grid           pass
 macros         pass
+clocks         pass (14 items)
+sdc            pass (24 items)
+constrained    pass (19 items)
+exceptions     pass (3 items)
+routing        4 of 43 items; the route's violations (corner spacing and
+               others, listed by the check)
 antenna        N/A, the kit has no antenna rules
 ============== ============================================================
 

@@ -19,13 +19,13 @@ iteration (42 minutes, 40 GB) with 32,287 violations, so the route is not
 clean, and routing, drc and lvs stay open. On the routed database,
 `signoff` passes hold, removal and setup in shift mode and hold in func
 mode at SS, TT and FF, and every slew, capacitance and port-buffer item,
-and its placement, grid, macros, structure, crossings, parasitics and
-corners checks pass. On the placed database, `signoff` rtl and equiv pass
+and its clocks, sdc, constrained, exceptions, placement, grid, macros,
+structure, crossings, parasitics and corners checks pass. On the placed database, `signoff` rtl and equiv pass
 now that synthesis keeps each register array's flop names.
 Func setup misses by 8.1 ps at SS on three endpoints of the extrapolator's
 G6 to G7 stage. The whole `signoff` run has not been made, so
-`runs/signoff.csv` is not written, and gatesim, ir, clocks, sdc,
-constrained and exceptions have no verdict on run 22.
+`runs/signoff.csv` is not written, and gatesim, ir and power have no
+verdict on run 22.
 
 The RTL is frozen at the tag `rtl-freeze` (the RTL of commit 6bc124b,
 unchanged since). An RTL change needs a reason from a report, a review or a
