@@ -21,6 +21,8 @@ SET_WINDOW_LAST = 12
 PERIOD_NS = 0.888889
 SCOPE = "power_top/bench/dut"
 CLOCK_TREE = ("clkbuf_", "clkload", "delaybuf_")
+# Threads of OpenROAD and jobs of the bench build; lower to share the machine
+JOBS = os.environ.get("MEASURE_JOBS", "4")
 
 
 def fail(message):
@@ -42,7 +44,7 @@ def openroad(script, log, extra):
     environment = dict(os.environ, **extra)
     started = time.time()
     with open(log, "w") as stream:
-        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", "4", "-exit", str(script)],
+        process = subprocess.Popen(["openroad", "-no_init", "-no_splash", "-threads", JOBS, "-exit", str(script)],
                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, env=environment)
         for line in process.stdout:
             stream.write(line)
@@ -283,6 +285,8 @@ def main():
     print(f"power: database {database}", flush=True)
     if not Path(database).exists():
         fail(f"{database} does not exist")
+    if not JOBS.isdigit() or int(JOBS) < 1:
+        fail(f"MEASURE_JOBS {JOBS} is not a number of jobs")
 
     # Write the netlist without fill, decap and taps
     print("power: writing the netlist", flush=True)
@@ -322,8 +326,17 @@ def main():
         fail(f"no model for {', '.join(missing[:5])}")
 
     # Build the bench on the netlist
-    print("power: building the bench on the netlist", flush=True)
-    sources = [ROOT / "rtl/pst_pkg.sv", work / "cells.v", work / "clock_gates.v", HERE / "power_sram.sv", netlist,
+    print(f"power: building the bench on the netlist, {JOBS} jobs", flush=True)
+    # Trace the netlist only and make the bench's signals public, so that Verilator compares the nets
+    # they drive at every dump instead of flagging activity after each delay in the bench's clock loops.
+    # Verilator 5.046 places such a flag outside any function when enough traced nets depend on one loop,
+    # as nine gated clocks of run 22's final netlist do on clk_dsp's, and then stops in V3Localize
+    control = work / "bench.vlt"
+    control.write_text("\n".join(["`verilator_config",
+                                  'tracing_off -scope "power_top"',
+                                  f'tracing_on -scope "{SCOPE.replace("/", ".")}"',
+                                  'public_flat_rd -module "pst_tb" -var "*"']) + "\n")
+    sources = [control, ROOT / "rtl/pst_pkg.sv", work / "cells.v", work / "clock_gates.v", HERE / "power_sram.sv", netlist,
                ROOT / "tb/pst_tb.sv", HERE / "power_top.sv"]
     # Trace the nets between the cells only, since tracing inside the cell models as well stops
     # Verilator 5.046 in V3Localize on the clock-tree netlist of run 16, past 5 GB. The models are
@@ -331,7 +344,7 @@ def main():
     # with an underscore, as most net names here do, and compile the once-only code without
     # optimization, which shortens the build to minutes
     run(["verilator", "--binary", "--timing", "--trace-saif", "--trace-underscore", "-Wno-fatal", "-Wno-lint",
-         "-Wno-style", "-j", "4", "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "--top-module", "power_top",
+         "-Wno-style", "-j", JOBS, "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0", "--top-module", "power_top",
          "-Mdir", str(work / "bench"), "-o", "sim"] + [str(source) for source in sources], work / "build.log")
 
     # Check each run on the netlist, then dump it to the start and to the end of its window
