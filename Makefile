@@ -19,7 +19,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FLOW_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -threads 8 -exit
 
-.PHONY: synth units floorplan place cts grt route final timing timing-final image congestion-image check_floorplan ci-flow clean signoff scan-shift
+.PHONY: synth units floorplan place cts grt route eco final handoff timing timing-final image congestion-image check_floorplan ci-flow clean signoff scan-shift
 
 # Stages
 synth floorplan cts grt route:
@@ -30,10 +30,38 @@ place:
 	$(MAKE) --no-print-directory timing image
 
 final:
+	$(ORFS) route
+	$(MAKE) --no-print-directory eco
 	$(ORFS) finish
 	$(MAKE) --no-print-directory timing-final
 	$(MAKE) --no-print-directory image IMAGE_STAGE=6_final
 	$(MAKE) --no-print-directory congestion-image
+
+# Timing ECO on the routed database
+# The route stage's database is kept as 5_2_route_drt.odb, and the ECO writes
+# 5_2_route.odb again, so that fill and the final stage start from it.
+ROUTE_RESULTS = $(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)
+ECO_REPORT = $(FLOW_REPORTS)/5_eco.txt
+
+eco: $(ECO_REPORT)
+
+$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco.tcl $(FLOW_OBJECTS)/vars.sh
+	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
+	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
+	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee $@.partial
+	mv $@.partial $@
+
+# Hand-off views of the final database
+HANDOFF_DIR = $(CURDIR)/build/handoff
+
+handoff: $(FLOW_OBJECTS)/vars.sh $(ROUTE_RESULTS)/6_final.odb
+	mkdir -p $(HANDOFF_DIR)
+	for mode in func shift; do for view in constraints slow fast; do \
+	  export PST_HANDOFF_MODE=$$mode PST_HANDOFF_VIEW=$$view PST_HANDOFF_DIR=$(HANDOFF_DIR) && \
+	  $(FLOW_RUN) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/$$mode-$$view.log || exit 1; done; done
+	cp $(ROUTE_RESULTS)/6_final.gds $(HANDOFF_DIR)/pst.gds
+	cp $(ROUTE_RESULTS)/6_final.spef $(HANDOFF_DIR)/pst.spef
+	ls -l $(HANDOFF_DIR)
 
 # Every stage to GDS, the whole sign-off run and the project's own measurements
 signoff: final macro_power

@@ -9,6 +9,30 @@ pins on the south. The macro is built and timed flat. The hand-off views are
 the GDS, LEF, Liberty (slow and fast), netlist, SPEF and the two mode SDCs,
 all made by ``make`` from this repository.
 
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final database to
+``build/handoff``.
+
+=========================== =====================================================
+file                        contents
+=========================== =====================================================
+``pst.gds``                 layout; the SRAM macros are black boxes
+``pst.lef``                 abstract with pins and obstructions
+``pst.v``                   netlist without fill, tap and decap cells
+``pst.spef``                extraction of the routed database
+``pst_func.sdc``,           mode constraints, with the port budgets resolved
+``pst_shift.sdc``           against the built clock tree
+``pst_MODE_slow.lib``,      timing models of each mode at SS and FF
+``pst_MODE_fast.lib``
+=========================== =====================================================
+
+Each model is written in a session with one corner loaded, because with
+both loaded the fast model took the slow clock-to-output. The models leave
+out the clock ports' driving cell, since your own clock driver is timed
+at the top.
+
 Pins and budgets
 ================
 

@@ -182,7 +182,14 @@ then). The bench runs ``idle`` (packets, no grant) and ``workload``
 Only the nets between cells are traced, since the cell and SRAM models
 carry ``tracing_off``. With every pin traced, Verilator 5.046 stopped with an
 internal error (V3Localize) on a netlist of 132 clock gates and used over
-5 GB before it. The script then gives each net's activity to every pin on the
+5 GB before it. Only the netlist's scope is traced, and the bench's signals
+are read as public. On run 22's final netlist, nine traced gated clocks that
+follow the bench's ``clk_dsp`` loop made Verilator 5.046 place an activity
+flag outside any function and stop in the same pass; with the bench
+untraced and public, its clock loops set no such flag. ``MEASURE_JOBS``
+(default 4) sets the build's jobs and OpenROAD's threads.
+
+The script gives each net's activity to every pin on the
 net, because OpenROAD reads activity by pin, and fails when a pin's net was
 not traced or when two net names become equal once their escapes are
 removed.
@@ -201,4 +208,6 @@ has no delays, so glitches are not counted. The figure is the idle power as
 a share of the full-load power. It also prints the power of each unit
 (each unnamed cell counted with the named instance that it feeds) and of
 each clock tree by the cell that feeds it. On run 18's clock-tree database
-the build took 474 s, the runs 70 s and the power analysis 212 s.
+the build took 474 s, the runs 70 s and the power analysis 212 s. On run
+22's first-iteration route with 3 jobs the build took 732 s and the power
+analysis 283 s, and the largest process used 2.7 GB.

@@ -117,6 +117,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PST_ROUTE_REPAIR_TNS = 20
 export PST_ROUTE_REPAIR_ITERATIONS = 100
 
+# Timing ECO on the routed database (flow/eco.tcl, make eco)
+# Setup is repaired below a 5 ps margin by sizing alone, and hold below 0 ps,
+# so that few cells and nets change after detailed route.
+export PST_ECO_SETUP_MARGIN = 5
+export PST_ECO_HOLD_MARGIN = 0
+export PST_ECO_ITERATIONS = 100
+
 # Run
 # The metrics reports trace the clock muxes without end, so timing is
 # reported by flow/report_timing.tcl instead.

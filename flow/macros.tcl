@@ -57,6 +57,13 @@ set east_strip 25.0
 set mouth 5.0
 set min_strip 14.0
 
+# Gap between stacked macros
+# Each macro's lowest output pin lies 0.048 um above its bottom edge, too
+# close to the obstruction of a macro abutting below on M4 (ten spacing
+# violations that detailed routing could not clear, run 22). The gap is a
+# whole number of M4 tracks, and the row halo leaves no row inside it.
+set stack_gap 1.152
+
 # Buffer at the west: two columns of two, pins facing one channel
 set buffer [lsort -command {apply {{a b} {expr {[::macro_bank $a] - [::macro_bank $b]}}}} $buffer]
 set width [expr {[[[lindex $buffer 0] getMaster] getWidth] / double($dbu)}]
@@ -64,11 +71,11 @@ set height [expr {[[[lindex $buffer 0] getMaster] getHeight] / double($dbu)}]
 set buffer_left [::macro_grid_x [expr {$core_left + $tap_strip}] up]
 set buffer_right [::macro_grid_x [expr {$buffer_left + $width + $channel}] up]
 set buffer_bottom [::macro_grid_y [expr {($core_bottom + $core_top) / 2 - $height}]]
-set buffer_top [expr {$buffer_bottom + 2 * $height}]
+set buffer_top [expr {$buffer_bottom + 2 * $height + $stack_gap}]
 ::macro_put [lindex $buffer 0] $buffer_left $buffer_bottom MY
-::macro_put [lindex $buffer 1] $buffer_left [expr {$buffer_bottom + $height}] MY
+::macro_put [lindex $buffer 1] $buffer_left [expr {$buffer_bottom + $height + $stack_gap}] MY
 ::macro_put [lindex $buffer 2] $buffer_right $buffer_bottom R0
-::macro_put [lindex $buffer 3] $buffer_right [expr {$buffer_bottom + $height}] R0
+::macro_put [lindex $buffer 3] $buffer_right [expr {$buffer_bottom + $height + $stack_gap}] R0
 set mouths [list \
   [list [expr {$buffer_left + $width}] $buffer_bottom $buffer_right [expr {$buffer_bottom + $mouth}]] \
   [list [expr {$buffer_left + $width}] [expr {$buffer_top - $mouth}] $buffer_right $buffer_top]]
@@ -110,8 +117,9 @@ foreach bank {0 1 2 3} column $columns {
       set macro_x [::macro_grid_x [expr {$x + $width - $macro_width}] down]
     }
     ::macro_put $inst $macro_x $y $orient
-    set y [expr {$y + $macro_height}]
+    set y [expr {$y + $macro_height + $stack_gap}]
   }
+  set y [expr {$y - $stack_gap}]
   set cache_top [expr {max($cache_top, $y)}]
 }
 set cache_left [lindex $columns 0 0]

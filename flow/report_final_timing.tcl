@@ -3,7 +3,10 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
+# Read the extraction for each corner, which fast-corner hold needs
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
 
 # Report slack at each corner
 foreach corner $::env(CORNERS) {

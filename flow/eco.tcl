@@ -1,0 +1,132 @@
+# Timing ECO on the routed database
+
+proc pst_eco_slack {label} {
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    puts [format "pst eco: %-8s %-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+      $label $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
+      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+proc pst_eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc pst_eco_violations {} {
+  set count 0
+  foreach corner $::env(CORNERS) {
+    set scene [sta::find_scene $corner]
+    if {[sta::worst_slack_scene $scene max] < $::env(PST_ECO_SETUP_MARGIN) * 1e-12} {
+      incr count
+    }
+    if {[sta::worst_slack_scene $scene min] < 0} {
+      incr count
+    }
+  }
+  return $count
+}
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# Extract the routed parasitics
+# The extraction is read back from SPEF for each corner. Timing read
+# straight after extract_parasitics does not match the final report, and
+# one read for both corners left fast-corner hold a few ps off sign-off.
+define_process_corner -ext_model_index 0 X
+pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+pst_eco_slack "routed"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+
+if {[pst_eco_violations] == 0} {
+  puts "pst eco: no setup or hold violation, the routed database is kept"
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+
+# Note every instance before repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+global_route -start_incremental
+
+# Repair setup by sizing only
+# Buffering, cloning and pin swaps would reroute whole nets; a size or
+# threshold swap keeps the wires, and legalization moves few cells. Scan
+# flops may take a stronger scan flop of the same kind, which keeps the
+# chains that scan insertion stitched.
+unset_dont_use [get_lib_cells */SDFH*]
+repair_timing -setup -setup_margin $::env(PST_ECO_SETUP_MARGIN) \
+  -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
+  -max_iterations $::env(PST_ECO_ITERATIONS) -verbose
+set_dont_use [get_lib_cells */SDFH*]
+
+# Repair hold at both corners
+repair_timing -hold -hold_margin $::env(PST_ECO_HOLD_MARGIN) -verbose
+
+# Legalize the changed cells
+detailed_placement
+check_placement -verbose
+global_connect
+
+# Find the changed instances
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+    lappend changed $inst
+  }
+}
+puts "pst eco: [llength $changed] instances added, resized or moved"
+
+# Route the nets of the changed instances again
+# A threshold swap keeps the pin shapes, but its wires are routed again
+# too, which costs little and keeps the rule simple.
+global_route -end_incremental -resistance_aware
+set nets [dict create]
+foreach inst $changed {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "pst eco: [dict size $nets] nets to route again"
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+
+# Report the repaired timing
+pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+pst_eco_slack "repaired"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

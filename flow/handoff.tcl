@@ -1,0 +1,56 @@
+# Hand-off views of one mode and corner
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set mode $::env(PST_HANDOFF_MODE)
+set view $::env(PST_HANDOFF_VIEW)
+set out $::env(PST_HANDOFF_DIR)
+
+# Load one corner only
+# With both corners in one session, the fast model took the slow
+# clock-to-output, so each corner's model is written in a session of its own.
+if {$view ne "constraints"} {
+  set ::env(CORNERS) $view
+}
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/6_final.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(RESULTS_DIR)/6_final.spef
+set clock_tree_built 1
+
+# Write the mode's constraints with the port budgets resolved
+# Integration times one mode at a time, and the budgets are placed against
+# this clock tree's mean register arrival.
+if {$view eq "constraints"} {
+  read_sdc $::env(PST_ROOT)/constraints/pst_$mode.sdc
+  write_sdc -no_timestamp $out/pst_$mode.sdc
+  puts "pst handoff: $out/pst_$mode.sdc"
+  if {$mode eq "func"} {
+    write_abstract_lef -bloat_occupied_layers $out/pst.lef
+    write_verilog -remove_cells [find_physical_only_masters] $out/pst.v
+    puts "pst handoff: $out/pst.lef, $out/pst.v"
+  }
+  exit
+}
+
+# Read the mode's constraints without the clock drivers
+# write_timing_model would count the clock port's driving cell into every
+# arc, and integration adds its own driver.
+set stream [open $::env(PST_ROOT)/constraints/pst_$mode.sdc]
+set text [read $stream]
+close $stream
+set dropped [regsub -all -line {^set_driving_cell .*\[get_ports clk_\*\]$} $text "" text]
+if {$dropped != 1} {
+  error "pst handoff: $dropped clock driving-cell lines found in pst_$mode.sdc, not 1"
+}
+set model_sdc $::env(OBJECTS_DIR)/pst_${mode}_model.sdc
+set stream [open $model_sdc w]
+puts $stream $text
+close $stream
+read_sdc $model_sdc
+
+# Write the timing model
+# The model holds the clock latency inside the macro, so the port's own
+# source latency is zero.
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name pst_${mode}_$view $out/pst_${mode}_$view.lib
+puts "pst handoff: $out/pst_${mode}_$view.lib"

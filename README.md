@@ -105,7 +105,8 @@ flow, and Python 3 with NumPy and pytest.
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make final` | flow stages, results under `build/flow`; `final` writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; `eco` repairs timing on the routed database (`flow/eco.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, SPEF, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the project's own measurements |
 | `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB` |
 | `make units` | cells by unit from a synthesis that keeps the hierarchy |
