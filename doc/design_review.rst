@@ -38,7 +38,7 @@ First review
      - Entries after reset hold random data and nothing reads quality.
      - high
      - A valid bit per entry, cleared by reset in one cycle. An invalid entry reads as identity.
-     - bench run reset
+     - bench run reset; every bench run on the synthesized netlist and on run 22's final netlist from all ones and three random start states (``signoff`` gatesim)
      - passes
    * - DR-04
      - One Newton step from 1 does not renormalize a large drift (n = 2 leaves half the power).

@@ -81,20 +81,32 @@ detailed_placement
 check_placement -verbose
 global_connect
 
-# Find the changed instances
+# Find the added, resized and moved instances
+# A threshold swap changes no pin shape, since the kit's LVT and SLVT views
+# of a cell differ only in the implant layer, so it needs no new guides.
 set changed {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name]} {
     lappend changed $inst
+    continue
+  }
+  lassign [dict get $before $name] old_master old_location old_orient
+  if {$old_location ne [$inst getLocation] || $old_orient ne [$inst getOrient]} {
+    lappend changed $inst
+  } elseif {$old_master ne $master} {
+    if {[regsub {_(L|SL|R)$} $old_master ""] eq [regsub {_(L|SL|R)$} $master ""]} {
+      incr swapped
+    } else {
+      lappend changed $inst
+    }
   }
 }
-puts "pst eco: [llength $changed] instances added, resized or moved"
+puts "pst eco: $swapped threshold swaps, [llength $changed] instances added, resized or moved"
 
 # Route the nets of the changed instances again
-# A threshold swap keeps the pin shapes, but its wires are routed again
-# too, which costs little and keeps the rule simple.
 global_route -end_incremental -resistance_aware
 set nets [dict create]
 foreach inst $changed {
@@ -111,17 +123,31 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy $wire
   }
 }
+
+# Add every signal net left without wires
+# The threshold swaps of a trial on run 22's route left their 32 nets
+# without wires, so nets are also found by their wires.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    dict set nets [$net getName] $net
+  }
+}
 puts "pst eco: [dict size $nets] nets to route again"
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-detailed_route {*}$route_args
+if {[dict size $nets] > 0} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  detailed_route {*}$route_args
+}
 
 # Report the repaired timing
 pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
