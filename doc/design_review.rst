@@ -67,7 +67,7 @@ First review
    * - DR-08
      - The cache macros do not fit the planned east rows.
      - medium
-     - Each bank's three macros are stacked unrotated in a 126 um column, in two mirrored pairs of columns.
+     - Each bank's three macros are stacked unrotated in a column (126 um of macros and two 1.152 um gaps), in two mirrored pairs of columns.
      - floorplan stage and layout picture
      - open
    * - DR-09

@@ -326,7 +326,14 @@ margin, each side       3.456        2.160
 ======================= ============ ============ ============
 
 The y margin of 2.160 um is eight rows and a whole number of M4 tracks, and
-the x margin keeps the die at 1.6:1. The design of run 19 fills the frozen
+the x margin keeps the die at 1.6:1.
+
+Stacked macros stand 1.152 um (24 M4 tracks) apart, so a cache column is
+128.304 um tall and a buffer column 85.152 um. Each macro's lowest output
+pin lies 0.048 um above its bottom edge, within M4 spacing of a macro
+abutting below, and run 23's route kept one violation at each such pin.
+The row halo of 0.54 um leaves no row in the gap, and ``make
+check_floorplan`` fails a gap under 14 um that holds a row. The design of run 19 fills the frozen
 core to 53.93%. A placed design, before the tree and the repairs, lies
 below that (51.97% expected from the synthesized netlist), and
 ``make check_floorplan`` holds it between 50% and 55%.

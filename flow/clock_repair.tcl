@@ -4,14 +4,18 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Swap the clock buffers to SLVT
+# Swap the clock buffers, the clock gates and the clk_dsp mux to SLVT
+# Every clock path runs through the mux and a gate or two. On a tree built on
+# run 22's placement, the swap of the mux and the gates took 19.5 ps off the
+# latest register before repair.
 set swapped 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {![string match clk* [$inst getName]] && ![string match delaybuf* [$inst getName]]} {
-    continue
-  }
-  if {![regexp {^(BUF|INV)\w+_ASAP7_75t_L$} $name]} {
+  set tree_cell [expr {[string match clk* [$inst getName]] || [string match delaybuf* [$inst getName]]}]
+  set buffer [expr {$tree_cell && [regexp {^(BUF|INV)\w+_ASAP7_75t_L$} $name]}]
+  set gate [regexp {^ICG\w+_ASAP7_75t_L$} $name]
+  set mux [expr {[$inst getName] eq "u_dsp_mux.u_mux"}]
+  if {!$buffer && !$gate && !$mux} {
     continue
   }
   set slvt [$db findMaster [regsub {_L$} $name _SL]]
@@ -20,7 +24,7 @@ foreach inst [$block getInsts] {
     incr swapped
   }
 }
-puts "pst clock: $swapped clock buffers swapped to SLVT"
+puts "pst clock: $swapped clock buffers, gates and the clk_dsp mux swapped to SLVT"
 
 # Time the built tree in functional mode
 set ::clock_tree_built 1

@@ -130,7 +130,7 @@ foreach inst $macros {
   }
 }
 
-# Space beside each macro: none, or 14 um or more for rows
+# Space beside each macro: none, 14 um or more for rows, or a gap with no row in it
 foreach inst $macros {
   set box [$inst getBBox]
   foreach side {west east south north} {
@@ -140,6 +140,7 @@ foreach inst $macros {
       south {set gap [expr {[$box yMin] - [$core yMin]}]}
       north {set gap [expr {[$core yMax] - [$box yMax]}]}
     }
+    set facing_box $box
     foreach other $macros {
       set other_box [$other getBBox]
       if {$other eq $inst} {
@@ -148,15 +149,40 @@ foreach inst $macros {
       set beside_x [expr {[$other_box yMax] > [$box yMin] && [$other_box yMin] < [$box yMax]}]
       set beside_y [expr {[$other_box xMax] > [$box xMin] && [$other_box xMin] < [$box xMax]}]
       switch $side {
-        west  {if {$beside_x && [$other_box xMax] <= [$box xMin]} {set gap [expr {min($gap, [$box xMin] - [$other_box xMax])}]}}
-        east  {if {$beside_x && [$other_box xMin] >= [$box xMax]} {set gap [expr {min($gap, [$other_box xMin] - [$box xMax])}]}}
-        south {if {$beside_y && [$other_box yMax] <= [$box yMin]} {set gap [expr {min($gap, [$box yMin] - [$other_box yMax])}]}}
-        north {if {$beside_y && [$other_box yMin] >= [$box yMax]} {set gap [expr {min($gap, [$other_box yMin] - [$box yMax])}]}}
+        west  {set other_gap [expr {$beside_x && [$other_box xMax] <= [$box xMin] ? [$box xMin] - [$other_box xMax] : $gap}]}
+        east  {set other_gap [expr {$beside_x && [$other_box xMin] >= [$box xMax] ? [$other_box xMin] - [$box xMax] : $gap}]}
+        south {set other_gap [expr {$beside_y && [$other_box yMax] <= [$box yMin] ? [$box yMin] - [$other_box yMax] : $gap}]}
+        north {set other_gap [expr {$beside_y && [$other_box yMin] >= [$box yMax] ? [$other_box yMin] - [$box yMax] : $gap}]}
       }
+      if {$other_gap < $gap} {
+        set gap $other_gap
+        set facing_box $other_box
+      }
+    }
+
+    # Take the gap where the two faces overlap
+    set low_x [expr {max([$box xMin], [$facing_box xMin])}]
+    set high_x [expr {min([$box xMax], [$facing_box xMax])}]
+    set low_y [expr {max([$box yMin], [$facing_box yMin])}]
+    set high_y [expr {min([$box yMax], [$facing_box yMax])}]
+    switch $side {
+      west  {set space [list [expr {[$box xMin] - $gap}] $low_y [$box xMin] $high_y]}
+      east  {set space [list [$box xMax] $low_y [expr {[$box xMax] + $gap}] $high_y]}
+      south {set space [list $low_x [expr {[$box yMin] - $gap}] $high_x [$box yMin]]}
+      north {set space [list $low_x [$box yMax] $high_x [expr {[$box yMax] + $gap}]]}
     }
     set gap [::um $gap]
     if {$gap >= 0.1 && $gap < 14.0} {
-      ::check "[$inst getName] $side space" 0 [format "%.3f um, neither flush nor 14 um" $gap]
+      lassign $space left bottom right top
+      set rows_inside 0
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] < $right && [$row_box xMax] > $left && [$row_box yMin] < $top && [$row_box yMax] > $bottom} {
+          incr rows_inside
+        }
+      }
+      ::check "[$inst getName] $side space" [expr {$rows_inside == 0}] \
+        [format "%.3f um, %d rows inside" $gap $rows_inside]
     }
   }
 }
