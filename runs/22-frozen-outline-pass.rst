@@ -123,5 +123,33 @@ the gate-level bench on the final netlist with an internal error
 (``V3Localize.cpp:210: AstVarRef not under function``), and with
 ``-fno-localize`` it crashed (exit 139). The figure stays run 18's.
 
-Not run on this database: the whole ``signoff`` run, gatesim, ir, drc, lvs,
-power and the project group.
+Later checks on the same final database
+=======================================
+
+The detailed route was taken on in run 23 from the global route, so these
+ran on the first-iteration route's final database, moved to a folder of
+its own, through a copy of ``signoff/pst.toml`` whose file paths point
+there.
+
+- ``signoff --only gatesim``: 22 of 22 bench items pass, each bench run on
+  the synthesized and on the final netlist from all ones and three random
+  start states (653 s).
+- ``signoff --only ir,power``: drop 0.82% on VSS (5.74 mV) and 0.79% on VDD
+  (5.55 mV), the worst at ``clkbuf_1_1_0_clk_dsp_root_regs``; 42.5 mW in
+  the workload at TT, 20.07 mW of it in the SRAMs, 4.78 mW in the clock
+  tree; 100% of 480,004 pins annotated.
+- ``signoff --only placement,goals``: placement passes, and the goal
+  ``macro_area_um2`` passes at 9,831.4 um2 (at least 9,830); the bench
+  goals have no figure in such a run.
+- ``make measure-power``, once the bench traced only the netlist: both runs
+  pass on the netlist, idle 3.600 mW against 23.119 mW at full load,
+  15.57% (limit 15%). The clock tree is 2.440 mW of idle power (67.8%), and
+  the tree from ``u_dsp_mux.u_mux`` 2.161 mW (60.0%).
+- ``flow/eco.tcl`` as a trial: 8 SLVT swaps took SS setup from -8.1 ps to
+  +5.1 ps on a new extraction. The swaps left their 32 nets without wires,
+  which that extraction missed (FF hold read -2.2 ps), so the stage now
+  routes every net without wires. Its detailed route did not run, since
+  this route still had its violations.
+
+Not run on this database: the whole ``signoff`` run, drc, lvs and the
+project group.
