@@ -91,16 +91,20 @@ export SETUP_SLACK_MARGIN = 0
 export PRE_CTS_TCL      = $(PST_ROOT)/flow/clock_tree.tcl
 export POST_CTS_TCL     = $(PST_ROOT)/flow/clock_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-# Copies of the cache root gate, each for the registers of one region
-export PST_CACHE_GATE_COPIES = 4
+# Copies of the large root gates, each for the registers of one region,
+# so that no gate drives more than three tree levels
+export PST_ROOT_GATE_COPIES = u_cache_gate.u_gate 4 u_stokes_gate.u_gate 4 \
+                              u_loop_gate.u_gate 4
 # Scheduled SRAM clock offsets against the mean register arrival (ps),
 # kept in the specification's clock schedule table
 export PST_CACHE_CLOCK_OFFSET = -100
 export PST_TBUF_CLOCK_OFFSET = -60
 # Clusters of up to 30 registers within 60 um take one tree level off the
-# default clustering, and BUFx24 at the root drives the long run from the mux
+# default clustering, and BUFx24 at the root drives the long run from the mux.
+# Dummy loads are left out: about 440 cells, 15 of them on always-on nets.
 export CTS_ARGS         = -sink_clustering_enable -repair_clock_nets \
                           -sink_clustering_size 30 -sink_clustering_max_diameter 60 \
+                          -dont_use_dummy_load \
                           -root_buf BUFx24_ASAP7_75t_L \
                           -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
