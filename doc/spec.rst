@@ -199,6 +199,11 @@ subtrees in one clock path, and the first clock tree built that way reached
 610 ps of insertion against the 350 ps budget. The root gate already stops
 these units between bursts, so the idle power is not affected.
 
+The root gates of the cache, the Stokes estimator and the loop each drive
+thousands of registers across their unit, so the flow splits each into four
+copies on the same enable and test enable, and each copy clocks the
+registers nearest it. The mux, the gates and the tree buffers are SLVT.
+
 The SRAM clock pins are taken off the tree before it is built. Afterwards
 each column of macros is clocked from a copy of its unit's root gate,
 through one buffer at each macro, at the scheduled offset below.

@@ -14,18 +14,37 @@ at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 **Status: not signed off.** Run 22 took the frozen RTL through every stage
 on the frozen outline: synthesis, floorplan, scan, placement, clock tree,
 global route with repair, one iteration of detailed route, fill,
-extraction and the GDS. The detailed route was stopped after its first
-iteration (42 minutes, 40 GB) with 32,287 violations, so the route is not
-clean, and routing, drc and lvs stay open. On the routed database,
-`signoff` passes hold, removal and setup in shift mode and hold in func
-mode at SS, TT and FF, and every slew, capacitance and port-buffer item,
-and its clocks, sdc, constrained, exceptions, placement, grid, macros,
-structure, crossings, parasitics and corners checks pass. On the placed database, `signoff` rtl and equiv pass
-now that synthesis keeps each register array's flop names.
-Func setup misses by 8.1 ps at SS on three endpoints of the extrapolator's
-G6 to G7 stage. The whole `signoff` run has not been made, so
-`runs/signoff.csv` is not written, and gatesim, ir and power have no
-verdict on run 22.
+extraction and the GDS. On its routed database, `signoff` passes hold,
+removal and setup in shift mode and hold in func mode at SS, TT and FF,
+every slew, capacitance and port-buffer item, and its clocks, sdc,
+constrained, exceptions, placement, grid, macros, structure, crossings,
+parasitics and corners checks. Its gatesim check passes every bench run on
+the synthesized and the final netlist from all ones and three random start
+states. Its ir and power checks pass (0.82% drop at most). On the placed
+database, rtl and equiv pass. Func setup misses by 8.1 ps at SS on three
+endpoints of the extrapolator's G6 to G7 stage.
+
+Run 23 routed run 22's global route on. The route converged to 10
+violations in five iterations and stayed there (`runs/23-detailed-route-convergence.rst`):
+each was an M4 spacing violation between a macro's lowest output pin and
+the macro stacked edge to edge below it. The floorplan now leaves 1.152 um
+between stacked macros, and run 24 rebuilds from an empty build folder
+with it. Run 24 reached global route with no overflow (SS setup -20.4 ps
+after repair, `runs/24-macro-gap-rebuild.rst`); its detailed route has not
+run. So no converged route, GDS, drc, lvs or
+whole `signoff` run exists yet, and `runs/signoff.csv` is not written.
+
+The timing ECO stage (`make eco`, run by `make final`) repairs setup on
+the routed database by threshold and size swaps and hold by buffers, and
+routes again the nets of cells that moved or changed footprint and every
+net left without wires. Tried on run 22's first-iteration route, it met
+setup with 8 SLVT swaps (SS -8.1 ps before, +5.1 ps on a new extraction).
+The swaps left their 32 nets without wires, so that extraction missed them
+(hold read -2.2 ps at FF), which is why the stage now routes every net
+without wires. Its detailed route has not run yet, since that trial
+database still held its 32,287 routing violations, and it was not carried
+on. The idle-power measurement runs again on the final netlist: 15.57% of
+full load on run 22's first-iteration route.
 
 The RTL is frozen at the tag `rtl-freeze` (the RTL of commit 6bc124b,
 unchanged since). An RTL change needs a reason from a report, a review or a
@@ -34,7 +53,9 @@ x 179.820 um and a die of 294.624 x 184.140 um, sized from run 19's area at
 54% (the specification's Floorplan section).
 
 The bench, coverage and mutant figures come from the commit that holds this
-README. The routed figures and the picture come from run 22 (synthesis and
+README. Run 24 ran synthesis and placement at commit dd693df, its floorplan
+check and `signoff --early` at 56e5fd8, and its tree and global route at
+39d70d9. The routed figures and the picture come from run 22 (synthesis and
 placement at commit 91ccd0c, tree and routes at commit b5a3c3f, whose
 constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass.rst`).
 
@@ -53,38 +74,46 @@ constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass
 | `clk_dsp` skew | 80 ps at most | 67.7 ps (362.5 to 430.2 ps) | as above | met |
 | scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -142.0 to -78.0 ps (read slack +29.2 ps with, -66.4 ps without); buffer SRAMs -140.3 to -139.3 ps (planned -60, read slack +420.0 ps with, +262.8 ps without) | `make measure-clock_offsets`, run 22 with its SPEF | met |
 | hold buffers | 10% of cell area at most | 3.37% (602.9 of 17,902.6 um2) | `make measure-hold_buffers`, run 22 | met |
-| idle power | 15% of full load at most | 16.33% (3.846 of 23.550 mW at TT) on run 18's tree; on run 22's final netlist Verilator 5.046 stops building the bench (internal error in V3Localize, and a crash with that pass off), so no figure | `make measure-power`, run 18 | open |
+| idle power | 15% of full load at most | 15.57% (3.600 of 23.119 mW at TT); the clock tree is 67.8% of idle power, the always-on `clk_dsp` tree from the mux 60.0% | `make measure-power` on run 22's first-iteration route | open |
 | SLVT share | 28% of cells at most | 8.11% (8.70% of area) | `make measure-slvt_share`, run 22 | met |
 | outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.05% | `make measure-utilization`, run 22 | met |
 | signal layers | M1 to M7 | M2 to M7 | `flow/config.mk` | met |
-| detailed route | no violation | 32,287 violations after the first iteration | run 22 | open |
-| static IR drop | 3% a rail at most | not judged on run 22 | `signoff` ir | open |
+| detailed route | no violation | 10 after iteration 10, each an M4 spacing violation at a macro stacked edge to edge on another; the floorplan now leaves a gap | run 23 (run 22's global route, routed on) | open |
+| static IR drop | 3% a rail at most | 0.82% on VSS (5.74 mV), 0.79% on VDD (5.55 mV), fed at the chip's M8 crossings; 42.5 mW in the workload at TT, 20.07 mW of it in the SRAMs | `signoff --only ir,power` on run 22's first-iteration route | met on a route with violations |
 | placed cells | about 50,000 planned | 128,693 synthesized at S = 1 | run 22 | plan corrected, see the specification's Size |
 | scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 22 | met |
 
 ## Open items
 
-- Detailed route: the first iteration took 42 minutes at 8 threads and
-  peaked at 40 GB, and left 32,287 violations (11,265 end-of-line
-  keep-outs and 1,469 shorts on M2). A converged route needs the later
-  iterations, so the next run starts from run 22's global route and lets
-  it converge; drc and lvs wait for that route.
-- The whole `signoff` run has not been made on run 22; the groups run
-  with `--only` and their verdicts are in `runs/22-frozen-outline-pass.rst`.
-  `runs/signoff.csv` is not written.
-- Func setup at SS: -8.1 ps on three endpoints, where the x1 scan flop
-  `u_cache.u_extrap.g6_raw[55]` drives 15 fF with a 199 ps slew. An ECO
-  on the routed database (a larger flop or a buffer on that net) is the
-  planned fix.
-- Clock tree (DR-09): insertion 430.2 ps against 350 ps. The skew target
-  is met (67.7 ps). The mux and root buffers take about 160 ps at SS before
-  the root gates, and the tree builder's delay buffers add up to two
-  `BUFx24` stages on the ungated branches.
-- Idle power is 16.33% of full load on run 18's tree. 62.7% of idle power
-  is the `clk_dsp` tree ahead of every clock gate. The measurement could not
-  be repeated on run 22's final netlist: Verilator 5.046 stops in V3Localize
-  while building the gate-level bench, and crashes (exit 139) with
-  `-fno-localize`.
+- Detailed route: run 22's global route converged to 10 violations in
+  five iterations (about 2 h 30 min at 8 threads, 42 GB at the peak) and
+  held there, each an M4 spacing violation where a macro's lowest output
+  pin sits 0.048 um above the macro stacked below it. The floorplan now
+  leaves 1.152 um between stacked macros; run 24 is the first build with
+  it. drc, lvs, ir and the whole `signoff` run wait for its route.
+- Func setup at SS: -8.1 ps on three endpoints on run 22's route. The ECO
+  stage met it there with 8 SLVT swaps; it runs on the next routed
+  database as part of `make final`.
+- Clock tree (DR-09): insertion 430.2 ps against 350 ps, skew met
+  (67.7 ps). Read on run 22's tree: the latest registers sit behind leaf
+  clock gates that synthesis inferred in the always-on logic, with two or
+  three buffer levels below each gate, and a branch ahead of them carries
+  three `BUFx24` delay buffers (73 ps). The tree holds 1,021 buffers (561
+  `BUFx24`, 460 `BUFx16f`), 36 delay buffers (`BUFx24`) and about 440
+  dummy loads, and the always-on part of it is most of the idle power.
+  Trees rebuilt on run 22's placement (placement parasitics, before
+  repair) put the latest register at 453.9 ps as built, and at 433.0 ps
+  with SLVT gates and mux and the Stokes and loop root gates split into
+  four copies each, for 3.6% more always-on clock capacitance. Both are
+  now in the flow; on run 24's placement they read 515.3 ps and 133.1 ps
+  of skew on placement parasitics, against 574.2 ps and 151.9 ps without
+  the copies, so skew is open on that tree too until its SPEF is read. Flattening the gate tree broke
+  the skew limit (110 ps). What is left is the tree builder's delay
+  buffers and the three or four levels above the gates, so the next step
+  is the hand-built trunk that the design review's DR-09 plans.
+- Idle power: 15.57% of full load on run 22's first-iteration route. The
+  clock tree is 67.8% of idle power, and the always-on `clk_dsp` tree from
+  the mux 60.0%, so the same tree change serves both targets.
 - The flow's hold repair sees `clk_scan` reach both ends of the grant FIFO
   crossing through the two clock muxes, and strings up to 15 hold buffers
   on those paths (0.47 ns of data path against a one-period bound, so
