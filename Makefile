@@ -4,6 +4,12 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
+# Put unchanged sources back to the dates of the last build, so that a new
+# checkout rebuilds only the stages that its changed files reach
+ifeq ($(MAKELEVEL),0)
+SOURCE_TIMES := $(shell python3 scripts/source_times.py $(CURDIR))
+endif
+
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
