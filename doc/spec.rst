@@ -217,19 +217,20 @@ stand in ``constraints/clock_schedule.csv``, which the flow and the
 measurement scripts read. Only the SRAM clock pins carry an offset.
 
 ============== ======== ===================================== ================= =================
-sinks          planned  path served                           run 09 measured   run 22 measured
+sinks          planned  path served                           run 09 measured   run 24 measured
 ============== ======== ===================================== ================= =================
-12 cache SRAMs -100 ps  cache reads into the age subtraction  -64 to -1 ps      -142 to -78 ps
+12 cache SRAMs -100 ps  cache reads into the age subtraction  -64 to -1 ps      -123 to -57 ps
                         (G2 to G3) and the entry registers
-4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   +68 to +102 ps    -140 to -139 ps
+4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   +68 to +102 ps    -155 to -100 ps
                         registers
 ============== ======== ===================================== ================= =================
 
-On run 22's final database with its SPEF, the worst cache read path has
-+29.2 ps of slack at SS with the offsets and -66.4 ps with every SRAM clock
-pin at the mean flop arrival. The buffer read paths have +420.0 ps with the
-offsets and +262.8 ps without, so their offset serves only the macros'
-input hold.
+On run 24's final database with its SPEF, the worst cache read path has
++33.2 ps of slack at SS with the offsets and -46.4 ps with every SRAM clock
+pin at the mean flop arrival. The buffer read paths have +389.3 ps with the
+offsets and +263.9 ps without, so their offset serves only the macros'
+input hold. Two buffer SRAMs lie 5 ps beyond the limit on that run, which
+stays open.
 
 The run 09 figures are from its clock-tree database, after timing repair,
 with parasitics estimated from placement. The worst path through these pins

@@ -121,7 +121,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PST_ROUTE_REPAIR_TNS = 20
 export PST_ROUTE_REPAIR_ITERATIONS = 100
 
-# Timing ECO on the routed database (flow/eco.tcl, make eco)
+# Timing ECO on the routed database (flow/eco.tcl, then flow/eco_route.tcl, make eco)
 # Setup is repaired below a 5 ps margin by sizing alone, and hold below 0 ps,
 # so that few cells and nets change after detailed route.
 export PST_ECO_SETUP_MARGIN = 5

@@ -1,38 +1,6 @@
 # Timing ECO on the routed database
 
-proc pst_eco_slack {label} {
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    puts [format "pst eco: %-8s %-4s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
-      $label $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}] \
-      [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
-      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
-  }
-}
-
-proc pst_eco_extract {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc pst_eco_violations {} {
-  set count 0
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < $::env(PST_ECO_SETUP_MARGIN) * 1e-12} {
-      incr count
-    }
-    if {[sta::worst_slack_scene $scene min] < 0} {
-      incr count
-    }
-  }
-  return $count
-}
-
+source [file join [file dirname [info script]] eco_timing.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -50,7 +18,7 @@ report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_c
 
 if {[pst_eco_violations] == 0} {
   puts "pst eco: no setup or hold violation, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
   exit
 }
 
@@ -137,22 +105,7 @@ foreach net [$block getNets] {
 }
 puts "pst eco: [dict size $nets] nets to route again"
 
-if {[dict size $nets] > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  detailed_route {*}$route_args
-}
-
-# Report the repaired timing
-pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
-pst_eco_slack "repaired"
-report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+# Hand the repaired database to the ECO route
+# Detailed routing runs in a process of its own: in this one, with the
+# extraction and both corners loaded, it grew past the machine's 47 GB.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

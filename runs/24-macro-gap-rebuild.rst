@@ -96,8 +96,118 @@ Global route (flow's figures):
     M7     894880    34021     3.80%  0
     Total  6120690   1292012  21.11%  0
 
+Detailed route
+==============
+
+Detailed route of the global-route database at commit 41ebd9b (the flow
+files equal those of 39d70d9), 8 threads: 2 h 44 min, 43.2 GB at the peak.
+It converged in seven iterations, with no antenna violation:
+
+::
+
+    [INFO DRT-0199]   Number of violations = 32344.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 3799.
+    [INFO DRT-0199]   Number of violations = 2494.
+    [INFO DRT-0199]   Number of violations = 88.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 5.
+    [INFO DRT-0199]   Number of violations = 0.       (iteration 6)
+    Total wire length = 745782 um.
+
+The gap between stacked macros removed the 10 M4 spacing violations that
+held run 23's route.
+
+Timing ECO (failed)
+===================
+
+On the extracted route, setup read -42.1 ps at SS (TNS -1,569.8 ps, 233
+endpoints) against -20.4 ps at global route, and hold -10.7 ps at SS and
+-9.9 ps at FF. The ECO's repair met setup on its own extraction with 63
+resizes (56 threshold swaps, 7 up-sizes) at +5.0 ps, and hold with 5
+buffers, and listed 201 nets to route again. Its detailed route, in the
+same process as the extraction and both corners, grew to 49 GB and the
+kernel stopped it:
+
+::
+
+    Out of memory: Killed process 22203 (openroad.bin) total-vm:49880468kB,
+    anon-rss:48989280kB ... oom_score_adj:0
+
+No ECO database was written. The ECO now writes its repaired database and
+routes it in a second process (``flow/eco_route.tcl``), which loads only
+the database and the constraints, as the route stage does. That split has
+not run yet.
+
+Final database and sign-off
+===========================
+
+Fill, the final report and the GDS were made from the detailed route
+without the ECO, so the final database carries the routed timing above.
+
+
+The whole ``signoff run signoff/pst.toml -j 5 --record`` took 77 minutes.
+Its summary (``runs/reports/24-route-excerpts.txt``):
+
+::
+
+    SIGNOFF FAIL pst (not signed off): 23 passed; failed: routing, drc, lvs,
+    electrical, record; open: slack
+
+routing, drc, lvs and record failed only on their pending rows, which were
+written before any route existed ("nothing fails under the pending row"),
+and the rows are removed. The drc deck ran on 114 of the die's 570
+windows, which is sign-off's own sampling, and judged no marker; lvs has
+no ASAP7 deck and traced the GDS's metal and vias to the cells' pins.
+
+========================= ============================================== =========
+check                     result                                         limit
+========================= ============================================== =========
+setup, func, SS           -42.1 ps, 141 endpoints, -1.57 ns in all       0
+hold, func, FF            -1.0 ps, 3 endpoints                           0
+hold, shift, SS / TT / FF -14.2 / -11.1 / -11.6 ps from ``scan_in[2]``   0
+removal, shift, FF        -2.7 ps, ``rst_n`` to the clk_dsp reset sync   0
+capacitance               ``_174266_/Y`` (AOI21x1) 23.58 fF at SS        23.04 fF
+IR drop                   0.75% VDD, 0.69% VSS                           3%
+power (workload, TT)      42.4 mW                                        none
+========================= ============================================== =========
+
+Every other check passed: design, bench, coverage, mutants, gatesim,
+size, equiv, rtl, structure, crossings, placement, macros, grid, power,
+ir, corners, parasitics, clocks, sdc, constrained, exceptions and goals.
+The worst setup path runs from ``u_ctrl.context_request`` to
+``u_cache.buffer_u[50]``. The ECO's repair had met setup on its own
+extraction, so the slack rows wait for the ECO's route.
+
+The project's measurements on the final database and its SPEF
+(``build/measure``):
+
+======================== ================================== ===========
+measurement              run 24                             limit
+======================== ================================== ===========
+utilization              54.01%                             54% +/- 1
+clk_dsp insertion        444.8 ps                           350 ps
+clk_dsp skew             109.8 ps (335.0 to 444.8 ps)       80 ps
+scheduled offsets        cache -122.8 to -56.8 ps;          +/-150 ps
+                         buffer SRAMs -100.0 to -155.3 ps
+hold buffers             3.30% of cell area                 10%
+SLVT                     7.28% of cells                     28%
+idle power               15.75% (3.626 of 23.012 mW, TT)    15%
+scan shift               16 chains, 1,611 bits, no error    pass
+======================== ================================== ===========
+
+The tree is worse than run 22's (430.2 ps and 67.7 ps). The earliest
+registers are the burst context (``u_ctrl.burst_u_ext``, 335.0 ps) and the
+latest the pending-slot queue (``u_ctrl.u_slots.queue``, 444.8 ps), both
+in the always-on sequencer, so the spread lies in the tree above the
+gates, as the trials of run 25 also show. Run 25 follows that up. The refeed of the buffer SRAMs'
+second column after the tree swung between feeds in its four rounds
+(504.1, 273.3, 394.7, 254.1 ps against a 317.6 ps target, in the tree
+step's log) and stopped at -123.5 ps on placement parasitics, which the
+SPEF reads as -155.3 ps, outside the limit. ``make handoff`` wrote every view (GDS, LEF, netlist,
+SPEF, both mode SDCs, Liberty at SS and FF for each mode).
+
 Not done
 ========
 
-Detailed route, the ECO, fill, extraction and sign-off have not run on
-this run. The global-route database is the start of the next route.
+The ECO with its route in a process of its own, and sign-off on its
+database.

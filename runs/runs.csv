@@ -22,4 +22,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 21-reset-bound-trial,f728b6a,cts,-5149.8,-8110604.5,-179.7,,,,rst_n on clk_scan with 5000 ps outside delay under a one-period bound; every reset bypass path false at -5.1 ns; again at 91ccd0c the reference register's 609 ps latency entered the bound; stopped in the tree repair both times
 22-frozen-outline-pass,b5a3c3f,route (1 iteration),-8.1,-13.6,0.6,0,32287,27963,frozen outline; register arrays keep their names; rst_n removal and scan_out buffers in the flow; global route -19.7 ps after repair; sign-off by group: shift and hold met at every corner, func setup -8.1 ps at SS on 3 endpoints
 23-detailed-route-convergence,14e6df8,route (10 iterations; stopped in the 11th),,,,0,10,27963,run 22's global route routed on: 32287 3723 2447 69 13 then 10 violations; all 10 are M4 spacing where stacked macros abut; no database written; floorplan now leaves 1.152 um between stacked macros
-24-macro-gap-rebuild,39d70d9,global route,-20.4,-604.0,9.3,0,,,1.152 um between stacked macros; Stokes and loop root gates split in four; SLVT mux and gates; placed -27.0 ps; tree before repair 515.3 ps latest and 133.1 ps skew on placement parasitics; detailed route not run
+24-macro-gap-rebuild,41ebd9b,final (detailed route; ECO route out of memory),-42.1,-1569.8,-14.2,0,0,17879,1.152 um between stacked macros; detailed route converged to 0 violations in 7 iterations (2 h 44 min); whole signoff run: 23 checks pass and routing drc lvs pass but for their stale pending rows; func setup -42.1 ps SS; shift hold -14.2 ps SS at scan_in[2]; one pin 0.54 fF over its capacitance limit; insertion 444.8 ps and skew 109.8 ps on the SPEF; idle 15.75%
+25-clock-tree-trials,41ebd9b,clock tree trials on run 24 placement,,,,,,,gate copies of at most 40 sinks and no delay buffers: latest register 370.3 ps against 451.5 ps on placement parasitics but skew 140.0 ps; script-built trunks slower (459.2 and 507.7 ps); nothing taken into the flow

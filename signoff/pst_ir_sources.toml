@@ -1,5 +1,5 @@
 # IR feed points of the chip's M8 straps on the M7 straps
-# Written by scripts/measure/ir_sources.tcl from /var/cache/pst-pass4/flow/results/asap7/pst/base/5_1_grt.odb.
+# Written by scripts/measure/ir_sources.tcl from /var/cache/pst-build-23/flow/results/asap7/pst/base/6_final.odb.
 # The chip's M8 is taken as one VDD and one VSS strap every 21.6 um, VDD 5.4 um and VSS 16.2 um above the die's lower edge.
 [power]
 sources.VDD = [
@@ -239,6 +239,14 @@ sources.VDD = [
   ["M7", 11.556, 178.200],
 ]
 sources.VSS = [
+  ["M7", 286.956, 16.200],
+  ["M7", 286.956, 37.800],
+  ["M7", 286.956, 59.400],
+  ["M7", 286.956, 81.000],
+  ["M7", 286.956, 102.600],
+  ["M7", 286.956, 124.200],
+  ["M7", 286.956, 145.800],
+  ["M7", 286.956, 167.400],
   ["M7", 276.156, 16.200],
   ["M7", 276.156, 37.800],
   ["M7", 276.156, 59.400],

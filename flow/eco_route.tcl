@@ -1,0 +1,41 @@
+# Detailed route of the timing ECO
+
+source [file join [file dirname [info script]] eco_timing.tcl]
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route_eco.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+# Find the signal nets without wires
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "pst eco: $unrouted nets to route"
+
+# Route them
+if {$unrouted > 0} {
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  detailed_route {*}$route_args
+}
+
+# Report the repaired timing
+pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+pst_eco_slack "repaired"
+report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
+
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -9,42 +9,29 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![routed layout, run 22](runs/images/routed-22.png)
+![routed layout, run 24](runs/images/routed-24.png)
 
-**Status: not signed off.** Run 22 took the frozen RTL through every stage
-on the frozen outline: synthesis, floorplan, scan, placement, clock tree,
-global route with repair, one iteration of detailed route, fill,
-extraction and the GDS. On its routed database, `signoff` passes hold,
-removal and setup in shift mode and hold in func mode at SS, TT and FF,
-every slew, capacitance and port-buffer item, and its clocks, sdc,
-constrained, exceptions, placement, grid, macros, structure, crossings,
-parasitics and corners checks. Its gatesim check passes every bench run on
-the synthesized and the final netlist from all ones and three random start
-states. Its ir and power checks pass (0.82% drop at most). On the placed
-database, rtl and equiv pass. Func setup misses by 8.1 ps at SS on three
-endpoints of the extrapolator's G6 to G7 stage.
+**Status: not signed off.** Run 24 took the frozen RTL from an empty build
+folder through every stage on the frozen outline: synthesis, floorplan,
+scan, placement, clock tree, global route with repair, detailed route
+(converged to no violation in seven iterations), fill, extraction and the
+GDS. The whole `signoff run` on it passes 23 checks, among them bench,
+coverage, mutants, gatesim, equiv, rtl, structure, crossings, placement,
+macros, grid, routing, drc, lvs, power, ir (0.75% drop at most), clocks,
+sdc, constrained and exceptions. Its open items are slack (func setup
+-42.1 ps at SS, and hold misses of up to 14.2 ps in shift mode from
+`scan_in[2]`) and electrical (one pin 0.54 fF over its capacitance limit).
+Those are what the timing ECO is for, but its detailed route ran out of
+memory in the process that also held the extraction, so the final database
+is the route without the ECO (`runs/24-macro-gap-rebuild.rst`). The ECO
+now routes in a process of its own; that has not run yet.
 
-Run 23 routed run 22's global route on. The route converged to 10
-violations in five iterations and stayed there (`runs/23-detailed-route-convergence.rst`):
-each was an M4 spacing violation between a macro's lowest output pin and
-the macro stacked edge to edge below it. The floorplan now leaves 1.152 um
-between stacked macros, and run 24 rebuilds from an empty build folder
-with it. Run 24 reached global route with no overflow (SS setup -20.4 ps
-after repair, `runs/24-macro-gap-rebuild.rst`); its detailed route has not
-run. So no converged route, GDS, drc, lvs or
-whole `signoff` run exists yet, and `runs/signoff.csv` is not written.
-
-The timing ECO stage (`make eco`, run by `make final`) repairs setup on
-the routed database by threshold and size swaps and hold by buffers, and
-routes again the nets of cells that moved or changed footprint and every
-net left without wires. Tried on run 22's first-iteration route, it met
-setup with 8 SLVT swaps (SS -8.1 ps before, +5.1 ps on a new extraction).
-The swaps left their 32 nets without wires, so that extraction missed them
-(hold read -2.2 ps at FF), which is why the stage now routes every net
-without wires. Its detailed route has not run yet, since that trial
-database still held its 32,287 routing violations, and it was not carried
-on. The idle-power measurement runs again on the final netlist: 15.57% of
-full load on run 22's first-iteration route.
+The project's own measurements on the same database meet utilization,
+hold-buffer area, SLVT share and scan, and miss the clock targets
+(insertion 444.8 ps, skew 109.8 ps, two buffer-SRAM offsets at -155 ps)
+and idle power (15.75%). Clock-tree trials on run 24's placement
+(`runs/25-clock-tree-trials.rst`) show where the tree above the gates
+loses its time; none is in the flow yet.
 
 The RTL is frozen at the tag `rtl-freeze` (the RTL of commit 6bc124b,
 unchanged since). An RTL change needs a reason from a report, a review or a
@@ -54,10 +41,10 @@ x 179.820 um and a die of 294.624 x 184.140 um, sized from run 19's area at
 
 The bench, coverage and mutant figures come from the commit that holds this
 README. Run 24 ran synthesis and placement at commit dd693df, its floorplan
-check and `signoff --early` at 56e5fd8, and its tree and global route at
-39d70d9. The routed figures and the picture come from run 22 (synthesis and
-placement at commit 91ccd0c, tree and routes at commit b5a3c3f, whose
-constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass.rst`).
+check and `signoff --early` at 56e5fd8, its tree and global route at
+39d70d9, and its detailed route, fill, GDS, the whole `signoff` run and the
+measurements at 41ebd9b, whose flow files equal those of 39d70d9.
+`runs/signoff.csv` holds that run's figures.
 
 ## Targets
 
@@ -66,54 +53,44 @@ constraints before the tree equal those of 91ccd0c; `runs/22-frozen-outline-pass
 | grant to extrapolated matrix | 13 cycles at most | 13 | bench, every run with grants | met |
 | gradient loop round trip | 9 cycles at most | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | bench run workload | met |
-| setup, `clk_dsp` 1.125 GHz | slack 0 or more | func: -8.1 ps SS (3 endpoints, -13.6 ps in all), +199.4 ps TT, +283.9 ps FF | `signoff --only slack` on run 22's routed database | open |
-| hold | slack 0 or more | func: +13.6 ps SS, +9.1 ps TT, +0.6 ps FF | as above | met on a route with violations |
-| shift mode | clean | setup +3,969.7 ps SS; hold +6.8 / +5.7 / +0.6 ps and removal +39.8 / +22.2 / +10.9 ps at SS / TT / FF | as above | met on a route with violations |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | no pin over (worst slew 289.2 ps against 320 ps), every port buffered | `signoff --only electrical`, run 22 | met |
-| `clk_dsp` insertion delay | 350 ps at most | 430.2 ps | `make measure-clock_tree`, run 22 with its SPEF | open |
-| `clk_dsp` skew | 80 ps at most | 67.7 ps (362.5 to 430.2 ps) | as above | met |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -142.0 to -78.0 ps (read slack +29.2 ps with, -66.4 ps without); buffer SRAMs -140.3 to -139.3 ps (planned -60, read slack +420.0 ps with, +262.8 ps without) | `make measure-clock_offsets`, run 22 with its SPEF | met |
-| hold buffers | 10% of cell area at most | 3.37% (602.9 of 17,902.6 um2) | `make measure-hold_buffers`, run 22 | met |
-| idle power | 15% of full load at most | 15.57% (3.600 of 23.119 mW at TT); the clock tree is 67.8% of idle power, the always-on `clk_dsp` tree from the mux 60.0% | `make measure-power` on run 22's first-iteration route | open |
-| SLVT share | 28% of cells at most | 8.11% (8.70% of area) | `make measure-slvt_share`, run 22 | met |
-| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.05% | `make measure-utilization`, run 22 | met |
+| setup, `clk_dsp` 1.125 GHz | slack 0 or more | func: -42.1 ps SS (141 endpoints, -1.57 ns in all); shift met | `signoff run`, run 24 without the ECO | open |
+| hold and removal | slack 0 or more | func: -1.0 ps FF (3 endpoints); shift: -14.2 / -11.1 / -11.6 ps at SS / TT / FF from `scan_in[2]`, removal -2.7 ps FF on the `clk_dsp` reset synchroniser | as above | open |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | one pin over: `_174266_/Y` 23.58 fF against 23.04 fF; slew and port buffers met | as above | open |
+| detailed route, DRC, LVS | no violation | router 0 violations; `signoff` routing, drc and lvs pass | as above | met |
+| `clk_dsp` insertion delay | 350 ps at most | 444.8 ps | `make measure-clock_tree`, run 24 with its SPEF | open |
+| `clk_dsp` skew | 80 ps at most | 109.8 ps (335.0 to 444.8 ps) | as above | open |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -122.8 to -56.8 ps; buffer SRAMs -100.0, -102.3, -155.0 and -155.3 ps (planned -60) | `make measure-clock_offsets`, run 24 with its SPEF | open |
+| hold buffers | 10% of cell area at most | 3.30% (590.0 of 17,879.0 um2) | `make measure-hold_buffers`, run 24 | met |
+| idle power | 15% of full load at most | 15.75% (3.626 of 23.012 mW at TT); the clock tree is 67.3% of idle power, the always-on `clk_dsp` tree from the mux 60.3% | `make measure-power`, run 24 | open |
+| SLVT share | 28% of cells at most | 7.28% (8.19% of area) | `make measure-slvt_share`, run 24 | met |
+| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.01% | `make measure-utilization`, run 24 | met |
 | signal layers | M1 to M7 | M2 to M7 | `flow/config.mk` | met |
-| detailed route | no violation | 10 after iteration 10, each an M4 spacing violation at a macro stacked edge to edge on another; the floorplan now leaves a gap | run 23 (run 22's global route, routed on) | open |
-| static IR drop | 3% a rail at most | 0.82% on VSS (5.74 mV), 0.79% on VDD (5.55 mV), fed at the chip's M8 crossings; 42.5 mW in the workload at TT, 20.07 mW of it in the SRAMs | `signoff --only ir,power` on run 22's first-iteration route | met on a route with violations |
-| placed cells | about 50,000 planned | 128,693 synthesized at S = 1 | run 22 | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 22 | met |
+| static IR drop | 3% a rail at most | 0.75% on VDD, 0.69% on VSS, fed at the chip's M8 crossings; 42.4 mW in the workload at TT | `signoff run`, run 24 | met |
+| placed cells | about 50,000 planned | 128,677 synthesized at S = 1 | `signoff run`, run 24 | plan corrected, see the specification's Size |
+| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 24 | met |
 
 ## Open items
 
-- Detailed route: run 22's global route converged to 10 violations in
-  five iterations (about 2 h 30 min at 8 threads, 42 GB at the peak) and
-  held there, each an M4 spacing violation where a macro's lowest output
-  pin sits 0.048 um above the macro stacked below it. The floorplan now
-  leaves 1.152 um between stacked macros; run 24 is the first build with
-  it. drc, lvs, ir and the whole `signoff` run wait for its route.
-- Func setup at SS: -8.1 ps on three endpoints on run 22's route. The ECO
-  stage met it there with 8 SLVT swaps; it runs on the next routed
-  database as part of `make final`.
-- Clock tree (DR-09): insertion 430.2 ps against 350 ps, skew met
-  (67.7 ps). Read on run 22's tree: the latest registers sit behind leaf
-  clock gates that synthesis inferred in the always-on logic, with two or
-  three buffer levels below each gate, and a branch ahead of them carries
-  three `BUFx24` delay buffers (73 ps). The tree holds 1,021 buffers (561
-  `BUFx24`, 460 `BUFx16f`), 36 delay buffers (`BUFx24`) and about 440
-  dummy loads, and the always-on part of it is most of the idle power.
-  Trees rebuilt on run 22's placement (placement parasitics, before
-  repair) put the latest register at 453.9 ps as built, and at 433.0 ps
-  with SLVT gates and mux and the Stokes and loop root gates split into
-  four copies each, for 3.6% more always-on clock capacitance. Both are
-  now in the flow; on run 24's placement they read 515.3 ps and 133.1 ps
-  of skew on placement parasitics, against 574.2 ps and 151.9 ps without
-  the copies, so skew is open on that tree too until its SPEF is read. Flattening the gate tree broke
-  the skew limit (110 ps). What is left is the tree builder's delay
-  buffers and the three or four levels above the gates, so the next step
-  is the hand-built trunk that the design review's DR-09 plans.
-- Idle power: 15.57% of full load on run 22's first-iteration route. The
-  clock tree is 67.8% of idle power, and the always-on `clk_dsp` tree from
-  the mux 60.0%, so the same tree change serves both targets.
+- Timing ECO: on run 24's route its repair met setup (+5.0 ps on its own
+  extraction) with 56 threshold swaps and 7 up-sizes, and hold with 5
+  buffers, but the detailed route of the 201 changed nets grew to 49 GB
+  in the same process and was stopped by the kernel. The route now runs
+  in a second process (`flow/eco_route.tcl`), as the route stage does
+  (43.2 GB at its peak). The ECO also needs design repair for the one
+  capacitance miss, and the shift-mode hold paths from `scan_in[2]`.
+- Clock tree (DR-09): insertion 444.8 ps and skew 109.8 ps on run 24's
+  SPEF, against 430.2 ps and 67.7 ps on run 22's. Trials on run 24's
+  placement (placement parasitics) put the latest register at 370.3 ps
+  with every clock gate copied down to 40 sinks and no delay buffers,
+  against 451.5 ps for the flow's tree, but the tree above the gates then
+  spreads the gates' clock pins over 110 ps, and the copies add 35% to
+  70% to the always-on clock capacitance, which works against idle power.
+  Trunks built by script were slower (459.2 and 507.7 ps).
+- Buffer-SRAM offsets: the refeed after the tree stopped the second
+  column at -155 ps (planned -60 ps).
+- Idle power: 15.75% of full load. The clock tree is 67.3% of idle power,
+  and the always-on `clk_dsp` tree from the mux 60.3%, so the tree work
+  serves both targets.
 - The flow's hold repair sees `clk_scan` reach both ends of the grant FIFO
   crossing through the two clock muxes, and strings up to 15 hold buffers
   on those paths (0.47 ns of data path against a one-period bound, so
@@ -134,7 +111,7 @@ flow, and Python 3 with NumPy and pytest.
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; `eco` repairs timing on the routed database (`flow/eco.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; `eco` repairs timing on the routed database (`flow/eco.tcl`) and routes the changed nets in a second process (`flow/eco_route.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
 | `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, SPEF, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the project's own measurements |
 | `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB` |
