@@ -217,31 +217,28 @@ stand in ``constraints/clock_schedule.csv``, which the flow and the
 measurement scripts read. Only the SRAM clock pins carry an offset.
 
 ============== ======== ===================================== ================= =================
-sinks          planned  path served                           run 09 measured   run 24 measured
+sinks          planned  path served                           run 24 measured   run 26 measured
 ============== ======== ===================================== ================= =================
-12 cache SRAMs -100 ps  cache reads into the age subtraction  -64 to -1 ps      -123 to -57 ps
+12 cache SRAMs -100 ps  cache reads into the age subtraction  -123 to -57 ps    -122 to -57 ps
                         (G2 to G3) and the entry registers
-4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   +68 to +102 ps    -155 to -100 ps
+4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   -155 to -100 ps   -101 to -78 ps
                         registers
 ============== ======== ===================================== ================= =================
 
-On run 24's final database with its SPEF, the worst cache read path has
-+33.2 ps of slack at SS with the offsets and -46.4 ps with every SRAM clock
-pin at the mean flop arrival. The buffer read paths have +389.3 ps with the
-offsets and +263.9 ps without, so their offset serves only the macros'
-input hold. Two buffer SRAMs lie 5 ps beyond the limit on that run, which
-stays open.
+On run 26's final database with its SPEF, the worst cache read path has
++34.4 ps of slack at SS with the offsets and -44.6 ps with every SRAM clock
+pin at the mean flop arrival. The buffer read paths have +364.7 ps with the
+offsets and +268.2 ps without, so their offset serves only the macros'
+input hold. On run 24 two buffer SRAMs lay 5 ps beyond the limit; the
+timing ECO on the routed database puts BUFx2 cells ahead of any SRAM clock
+pin more than 140 ps early, two at each of those pins, which took them to
+-78 and -79 ps.
 
-The run 09 figures are from its clock-tree database, after timing repair,
-with parasitics estimated from placement. The worst path through these pins
-has a slack of -31.5 ps with the offsets as built, and -71.0 ps with every
-SRAM clock pin set to the mean flop arrival. Run 09 hung each macro on its
-own root gate's subtree, which the tree builder had delayed to balance it,
-so the buffer macros came out late. The flow now clocks each column of
-macros from its own copy of the unit's root gate, fed from an upper net of
-the root tree ahead of the gate's subtree. On run 12's placement (run 13,
-before timing repair) the cache macros arrive 22 to 110 ps and the buffer
-macros 64 to 76 ps before the mean register arrival.
+Run 09 hung each macro on its own root gate's subtree, which the tree
+builder had delayed to balance it, so the buffer macros came out late
+(+68 to +102 ps). The flow now clocks each column of macros from its own
+copy of the unit's root gate, fed from an upper net of the root tree ahead
+of the gate's subtree.
 
 Resets
 ======

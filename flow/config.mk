@@ -122,11 +122,30 @@ export PST_ROUTE_REPAIR_TNS = 20
 export PST_ROUTE_REPAIR_ITERATIONS = 100
 
 # Timing ECO on the routed database (flow/eco.tcl, then flow/eco_route.tcl, make eco)
-# Setup is repaired below a 5 ps margin by sizing alone, and hold below 0 ps,
-# so that few cells and nets change after detailed route.
+# Capacitance and slew are repaired with a 5% margin, setup below a 5 ps
+# margin by sizing alone, and hold below a 5 ps margin; the margins cover the
+# difference between the flow's extraction and sign-off's and the new route.
+# The route step routes every signal net again from its guide.
 export PST_ECO_SETUP_MARGIN = 5
-export PST_ECO_HOLD_MARGIN = 0
+export PST_ECO_HOLD_MARGIN = 5
+export PST_ECO_CAP_MARGIN = 5
+export PST_ECO_SLEW_MARGIN = 5
 export PST_ECO_ITERATIONS = 100
+# Clock delay buffers take the first of these cells, smallest first, that
+# keeps the clock arrival at their loads' outputs within 2 ps.
+export PST_ECO_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
+                             BUFx3_ASAP7_75t_L BUFx3_ASAP7_75t_SL \
+                             BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_SL \
+                             BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL \
+                             BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
+export PST_ECO_DELAY_TOLERANCE = 2
+# SRAM clock pins more than 140 ps ahead of the mean register latency get
+# BUFx2 delay buffers, counted at 15 ps each to bring them to 130 ps ahead.
+# With their wires they came to about 38 ps each on run 26.
+export PST_ECO_OFFSET_LIMIT = 140
+export PST_ECO_OFFSET_FLOOR = 130
+export PST_ECO_OFFSET_STEP = 15
+export PST_ECO_OFFSET_BUFFER = BUFx2_ASAP7_75t_L
 
 # Run
 # The metrics reports trace the clock muxes without end, so timing is

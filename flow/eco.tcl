@@ -16,12 +16,6 @@ pst_eco_slack "routed"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 
-if {[pst_eco_violations] == 0} {
-  puts "pst eco: no setup or hold violation, the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb
-  exit
-}
-
 # Note every instance before repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -30,11 +24,102 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# Downsize the clock tree's delay buffers
+# The tree builder balances the ungated registers against the gated
+# branches with chains of BUFx24 cells. On run 24 its 40 delay buffers drew
+# 0.87 mW of the 3.63 mW idle power, since they toggle every cycle. Each
+# takes, in chain order, the smallest cell that keeps the clock arrival at
+# the outputs of its loads within a tolerance, so the tree keeps its timing.
+proc pst_eco_load_arrival {inst} {
+  set latest 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set load [$iterm getInst]
+    set pin "[$load getName]/[[$iterm getMTerm] getName]"
+    foreach out [$load getITerms] {
+      if {[$out isOutputSignal] && [[$out getNet] getSigType] eq "CLOCK"} {
+        set pin "[$load getName]/[[$out getMTerm] getName]"
+      }
+    }
+    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return $latest
+}
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match delaybuf_* [$inst getName]]} {
+    lappend delay_buffers [list $inst [get_property [get_pins [$inst getName]/A] arrival_max_rise]]
+  }
+}
+set downsized 0
+foreach entry [lsort -real -index 1 $delay_buffers] {
+  set inst [lindex $entry 0]
+  set name [$inst getName]
+  set original [[$inst getMaster] getName]
+  set target [pst_eco_load_arrival $inst]
+  set best $original
+  set best_error 1e9
+  foreach cell [concat $::env(PST_ECO_DELAY_CELLS) $original] {
+    replace_cell $name $cell
+    set error [expr {abs([pst_eco_load_arrival $inst] - $target)}]
+    if {$error <= $::env(PST_ECO_DELAY_TOLERANCE)} {
+      set best $cell
+      set best_error $error
+      break
+    }
+    if {$error < $best_error} {
+      set best $cell
+      set best_error $error
+    }
+  }
+  replace_cell $name $best
+  if {$best ne $original} {
+    incr downsized
+  }
+  puts [format "pst eco: %s %s to %s, load arrival off by %.1f ps" $name $original $best $best_error]
+}
+puts "pst eco: $downsized of [llength $delay_buffers] delay buffers downsized"
+
+# Delay the SRAM clocks that came out too early
+# The feed of each SRAM column is chosen on placement parasitics, and two
+# buffer SRAMs came out 5 ps beyond the 150 ps limit on the routed layout.
+# Buffers ahead of such a clock pin bring it back, and hold repair below
+# takes the hold that the later clock costs at the macro inputs.
+set pad_master [lindex [get_lib_cells */$::env(PST_ECO_OFFSET_BUFFER)] 0]
+foreach entry [pst_eco_offsets] {
+  lassign $entry pin offset
+  set name [get_full_name $pin]
+  if {$offset >= -$::env(PST_ECO_OFFSET_LIMIT)} {
+    continue
+  }
+  set count [expr {int(ceil((-$::env(PST_ECO_OFFSET_FLOOR) - $offset) / $::env(PST_ECO_OFFSET_STEP)))}]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set iterm [$inst findITerm clk]
+  set driver [[$iterm getNet] getFirstOutput]
+  lassign [[$driver getInst] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  for {set k 0} {$k < $count} {incr k} {
+    set suffix [regsub -all {\W+} [$inst getName] _]
+    insert_buffer -buffer_cell $pad_master -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name clock_delay_${suffix}_$k -net_name clock_delay_${suffix}_$k
+  }
+  puts [format "pst eco: %d delay buffers ahead of %s at %.1f ps" $count $name $offset]
+}
+
+# Repair capacitance and slew with a margin
+# Sign-off's extraction read one pin 0.54 fF over its limit where this one
+# read it under, so design repair keeps a margin.
+repair_design -cap_margin $::env(PST_ECO_CAP_MARGIN) -slew_margin $::env(PST_ECO_SLEW_MARGIN) -verbose
+
 # Repair setup by sizing only
-# Buffering, cloning and pin swaps would reroute whole nets; a size or
-# threshold swap keeps the wires, and legalization moves few cells. Scan
-# flops may take a stronger scan flop of the same kind, which keeps the
-# chains that scan insertion stitched.
+# Buffering, cloning and pin swaps would move many cells after the route;
+# sizes and threshold swaps keep the placement nearly as it was routed.
+# Scan flops may take a stronger scan flop of the same kind, which keeps
+# the chains that scan insertion stitched.
 unset_dont_use [get_lib_cells */SDFH*]
 repair_timing -setup -setup_margin $::env(PST_ECO_SETUP_MARGIN) \
   -skip_buffering -skip_gate_cloning -skip_pin_swap -skip_buffer_removal -skip_size_down \
@@ -74,7 +159,7 @@ foreach inst [$block getInsts] {
 }
 puts "pst eco: $swapped threshold swaps, [llength $changed] instances added, resized or moved"
 
-# Route the nets of the changed instances again
+# Give the nets of the changed instances new guides
 global_route -end_incremental -resistance_aware
 set nets [dict create]
 foreach inst $changed {
@@ -106,6 +191,6 @@ foreach net [$block getNets] {
 puts "pst eco: [dict size $nets] nets to route again"
 
 # Hand the repaired database to the ECO route
-# Detailed routing runs in a process of its own: in this one, with the
-# extraction and both corners loaded, it grew past the machine's 47 GB.
+# Detailed routing runs in a process of its own, which holds no extraction
+# and no timing, because the route alone takes up to 43 GB.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -7,34 +7,43 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-# Find the signal nets without wires
-set unrouted 0
+# Take the wires off every signal net
+# Detailed routing in a new process routes every net again from its guide,
+# whether it has wires or not; on run 24 it left the old wires in place as
+# well, and read over a million violations a third of the way through its
+# first pass. The nets changed by the repair have new guides from the
+# incremental global route, the others keep theirs.
+set destroyed 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"} {
+  if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
     continue
   }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "pst eco: $unrouted nets to route"
+puts "pst eco: wires of $destroyed nets taken off"
 
-# Route them
-if {$unrouted > 0} {
-  set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
-  append_env_var route_args dbProcessNode -db_process_node 1
-  append_env_var route_args OR_SEED -or_seed 1
-  append_env_var route_args OR_K -or_k 1
-  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-  detailed_route {*}$route_args
+# Route every signal net
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "pst eco: nets left unrouted"
 }
 
 # Report the repaired timing
 pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
 pst_eco_slack "repaired"
+pst_eco_offsets
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
 

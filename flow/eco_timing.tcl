@@ -17,18 +17,57 @@ proc pst_eco_extract {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  # Source the constraints again on the routed parasitics. The port budgets
+  # count from the register nearest the mean clock arrival, and the database
+  # keeps the one chosen when the tree was built; sign-off chooses it on the
+  # routed layout, so a shift-mode hold miss from scan_in went unseen here.
+  set ::clock_tree_built 1
+  source $::env(PST_SDC_FILE)
+  set_propagated_clock [all_clocks]
 }
 
-proc pst_eco_violations {} {
-  set count 0
-  foreach corner $::env(CORNERS) {
-    set scene [sta::find_scene $corner]
-    if {[sta::worst_slack_scene $scene max] < $::env(PST_ECO_SETUP_MARGIN) * 1e-12} {
-      incr count
+# Late clk_dsp arrival at a pin at the slow corner, in ps
+proc pst_eco_clock_arrival {pin} {
+  set arrival ""
+  foreach vertex [$pin vertices] {
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {slow \^max clk_dsp \^ \(clock prop\)} [$path tag]]} {
+        set time [expr {[$path arrival] * 1e12}]
+        if {$arrival eq "" || $time > $arrival} {
+          set arrival $time
+        }
+      }
     }
-    if {[sta::worst_slack_scene $scene min] < 0} {
-      incr count
-    }
+    $paths finish
   }
-  return $count
+  if {$arrival eq ""} {
+    error "pst eco: no clk_dsp arrival at [get_full_name $pin]"
+  }
+  return $arrival
+}
+
+# Offsets of the scheduled SRAM clock pins from the mean register latency
+proc pst_eco_offsets {} {
+  sta::find_timing
+  set scheduled [get_pins *u_macro/clk]
+  set names [lmap pin $scheduled {get_full_name $pin}]
+  set total 0.0
+  set count 0
+  foreach pin [all_registers -edge_triggered -clock_pins -clock clk_dsp] {
+    if {[get_full_name $pin] in $names} {
+      continue
+    }
+    set total [expr {$total + [pst_eco_clock_arrival $pin]}]
+    incr count
+  }
+  set mean [expr {$total / $count}]
+  set offsets {}
+  foreach pin $scheduled {
+    set offset [expr {[pst_eco_clock_arrival $pin] - $mean}]
+    puts [format "pst eco: clock offset %7.1f ps at %s" $offset [get_full_name $pin]]
+    lappend offsets [list $pin $offset]
+  }
+  return $offsets
 }

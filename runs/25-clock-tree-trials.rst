@@ -66,6 +66,35 @@ and each middle buffer drove about 400 um of wire (72 ps). The H-tree
 (H) balances wire length by construction, but its six buffer levels
 took 44 to 60 ps each, so the gates' clock pins arrived after 370 ps.
 
+Tree above the gates
+====================
+
+A table of every stage of trial E (input and output arrival, fanout and
+the box of the driven net) shows where the tree above the gates loses its
+time. The builder gives the root two buffers whose nets span 230 and 157
+um with 12 and 8 loads, and the leaf buffers' inputs then arrive between
+147.6 ps and 242.9 ps: the spread is wire delay on those two nets. The leaf
+nets themselves span 35 to 115 um. Four more trials on E's structure:
+
+======= ====================================================== ========= ========= ========= ============
+trial   change from E                                          latest    mean      skew      always-on
+                                                                                             clock cap
+======= ====================================================== ========= ========= ========= ============
+K1      ``-distance_between_buffers 50                         400.3 ps  345.5 ps  125.2 ps  1,959.5 fF
+        -branching_point_buffers_distance 25``
+K2      ``-sink_clustering_levels 2 -balance_levels``          370.3 ps  326.8 ps  140.0 ps  1,943.9 fF
+K3      clusters of 12 within 30 um,                           363.7 ps  327.3 ps  89.5 ps   2,077.7 fF
+        ``-distance_between_buffers 50``
+S1      K3, and each upper net over 100 um split by script     371.0 ps  325.3 ps  106.1 ps  2,166.7 fF
+        into buffers of 4 loads at k-means centres
+======= ====================================================== ========= ========= ========= ============
+
+K2 built E's tree again to the tenth. K3 has the lowest latest register
+and skew of all trials, still 14 ps and 10 ps over the limits on placement
+parasitics, and the always-on capacitance 45% over the flow's tree. The
+extra level of S1 cost more than the shorter wires gained. A trial with
+K3's settings that split only leaf nets found none over 60 um.
+
 Next step
 =========
 
