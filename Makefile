@@ -51,10 +51,11 @@ ECO_REPORT = $(FLOW_REPORTS)/5_eco.txt
 
 eco: $(ECO_REPORT)
 
-$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl $(FLOW_OBJECTS)/vars.sh
+$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl $(FLOW_OBJECTS)/vars.sh
 	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
 	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
-	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee $@.partial
+	$(FLOW_RUN) flow/eco_extract.tcl 2>&1 | tee $@.partial
+	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee -a $@.partial
 	$(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee -a $@.partial
 	mv $@.partial $@
 

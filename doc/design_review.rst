@@ -69,19 +69,19 @@ First review
      - medium
      - Each bank's three macros are stacked unrotated in a column (126 um of macros and two 1.152 um gaps), in two mirrored pairs of columns.
      - floorplan stage and layout picture
-     - open
+     - passes: the floorplan stage failed once on a macro placed outside the core and passes on the frozen outline; routed picture of run 27
    * - DR-09
      - The ``clk_dsp`` insertion delay exceeds 350 ps with a stock tree behind the mux and root gates.
      - medium
      - A hand-built trunk from the south-centre port, with the mux and root gates in place of buffer stages. Leaf clock gates only in the always-on logic, so no clock passes two gates.
      - insertion and skew script after the clock tree (runs 08 and 09)
-     - open: run 09 reaches 514 ps, the cache subtree is 90 ps later than the others
+     - open: 438.0 ps and 110.2 ps of skew on the routed SPEF of run 26 (run 27 has the same route); gate copies without delay buffers (run 28) and trunks built by script (run 25) missed too
    * - DR-10
      - Three limits misstate the requirements: pass cycles without S, macro power counted twice in IR, and the cell ceiling.
      - medium
      - The pass goal multiplies by S. The macros' power views are derived without their own power. The ceiling is kept and S is set from the count.
-     - bench FIGURE lines and goals (passes), power report (open), size table
-     - part open
+     - bench FIGURE lines and goals, sign-off power and IR reports, size table
+     - passes: in run 26's sign-off run the macros draw 0.076 mW of pin power and no internal or leakage power, and the IR analysis totals 41.9 mW, the cells' 21.9 mW and 20.0 mW of macros
 
 Second review
 =============

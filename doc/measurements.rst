@@ -142,8 +142,10 @@ corner name. To point it at the copies, you add to each entry in
     model = ["tb/models/fakeram_256x64.sv"]
 
 and run ``make macro_power`` before sign-off. The kit ships a typical view
-only, and power is taken at the typical corner. ``signoff validate`` accepts
-this entry; a sign-off run with it has not been made.
+only, and power is taken at the typical corner. In the sign-off run on run
+26, the power report gives the 16 macros 0.076 mW, all of it switching on
+their pins, and the IR analysis totals 41.9 mW on VDD, which is the 21.9 mW
+of the power report and the 20.0 mW of ``macro_mw`` (12 x 1.4 + 4 x 0.8).
 
 IR feed points
 ==============

@@ -217,7 +217,7 @@ stand in ``constraints/clock_schedule.csv``, which the flow and the
 measurement scripts read. Only the SRAM clock pins carry an offset.
 
 ============== ======== ===================================== ================= =================
-sinks          planned  path served                           run 24 measured   run 26 measured
+sinks          planned  path served                           run 24 measured   runs 26 and 27
 ============== ======== ===================================== ================= =================
 12 cache SRAMs -100 ps  cache reads into the age subtraction  -123 to -57 ps    -122 to -57 ps
                         (G2 to G3) and the entry registers
@@ -225,7 +225,7 @@ sinks          planned  path served                           run 24 measured   
                         registers
 ============== ======== ===================================== ================= =================
 
-On run 26's final database with its SPEF, the worst cache read path has
+On the final databases of runs 26 and 27 with their SPEF, the worst cache read path has
 +34.4 ps of slack at SS with the offsets and -44.6 ps with every SRAM clock
 pin at the mean flop arrival. The buffer read paths have +364.7 ps with the
 offsets and +268.2 ps without, so their offset serves only the macros'

@@ -121,11 +121,12 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export PST_ROUTE_REPAIR_TNS = 20
 export PST_ROUTE_REPAIR_ITERATIONS = 100
 
-# Timing ECO on the routed database (flow/eco.tcl, then flow/eco_route.tcl, make eco)
+# Timing ECO on the routed database (flow/eco_extract.tcl, flow/eco.tcl, then
+# flow/eco_route.tcl, make eco)
 # Capacitance and slew are repaired with a 5% margin, setup below a 5 ps
 # margin by sizing alone, and hold below a 5 ps margin; the margins cover the
 # difference between the flow's extraction and sign-off's and the new route.
-# The route step routes every signal net again from its guide.
+# The route step routes only the nets of the changed cells.
 export PST_ECO_SETUP_MARGIN = 5
 export PST_ECO_HOLD_MARGIN = 5
 export PST_ECO_CAP_MARGIN = 5

@@ -6,12 +6,14 @@ load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
-# Extract the routed parasitics
-# The extraction is read back from SPEF for each corner. Timing read
-# straight after extract_parasitics does not match the final report, and
-# one read for both corners left fast-corner hold a few ps off sign-off.
-define_process_corner -ext_model_index 0 X
-pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+# Read the routed parasitics
+# flow/eco_extract.tcl extracts them in a process of its own, because
+# extract_parasitics drops the router's patch shapes from the wires it
+# reads, and the ECO keeps the wires of every net it does not touch. The
+# SPEF is read for each corner. Timing read straight after
+# extract_parasitics does not match the final report, and one read for both
+# corners left fast-corner hold a few ps off sign-off.
+pst_eco_read_spef $::env(RESULTS_DIR)/5_2_route_eco_before.spef
 pst_eco_slack "routed"
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
@@ -192,5 +194,5 @@ puts "pst eco: [dict size $nets] nets to route again"
 
 # Hand the repaired database to the ECO route
 # Detailed routing runs in a process of its own, which holds no extraction
-# and no timing, because the route alone takes up to 43 GB.
+# and no timing. It keeps the wires left here and routes the nets without.
 orfs_write_db $::env(RESULTS_DIR)/5_2_route_eco.odb

@@ -8,11 +8,9 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
 # Take the wires off every signal net
-# Detailed routing in a new process routes every net again from its guide,
-# whether it has wires or not; on run 24 it left the old wires in place as
-# well, and read over a million violations a third of the way through its
-# first pass. The nets changed by the repair have new guides from the
-# incremental global route, the others keep theirs.
+# A route that keeps the other nets' wires stopped in its third pass with
+# DRT-1231 (a scan input of an untouched register without an access
+# point), after 1 h 54 min. Routing every net from its guide converges.
 set destroyed 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
@@ -40,11 +38,15 @@ if {![design_is_routed]} {
   error "pst eco: nets left unrouted"
 }
 
+# Save the routed database ahead of extraction
+# extract_parasitics puts every wire in path order and drops the router's
+# patch shapes (M2 enclosures and minimum-area patches), so a database
+# written after it streams a GDS with enclosure and spacing errors.
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
+
 # Report the repaired timing
 pst_eco_extract $::env(RESULTS_DIR)/5_2_route_eco_after.spef
 pst_eco_slack "repaired"
 pst_eco_offsets
 report_checks -path_delay max -scenes slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -scenes fast -group_path_count 10 -endpoint_path_count 1 -format end
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

@@ -14,6 +14,10 @@ proc pst_eco_slack {label} {
 proc pst_eco_extract {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
+  pst_eco_read_spef $spef
+}
+
+proc pst_eco_read_spef {spef} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }

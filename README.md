@@ -9,30 +9,30 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![routed layout, run 26](runs/images/routed-26.png)
+![routed layout, run 27](runs/images/routed-27.png)
 
-**Status: not signed off.** Run 26 is the timing ECO on run 24's detailed
+**Status: not signed off.** Run 27 is the timing ECO on run 24's detailed
 route (`make eco`): design repair with a margin, setup by sizing, hold
-buffers, the clock tree's delay buffers downsized and two early buffer-SRAM
-clocks delayed, and then a new detailed route of every net (converged to
-no violation). On its database `signoff run --only slack,electrical`
-passes every item: func and shift, SS, TT and FF, setup +4.0 ps and hold
-+1.6 ps at worst, with no slew or capacitance miss
-(`runs/26-eco-reroute.rst`). The whole `signoff run` on run 26 passed 20
-checks, slack and electrical among them, before it was stopped unfinished;
-lvs and drc fail on its GDS, which lacks 13 M2 shapes of the database and
-reads 42,403 via-enclosure and about 2,500 spacing markers, where the router
-reported none and run 24's GDS passed. The GDS stream of run 26 is the
-suspect and is not yet traced. The last whole run, on run 24 before the
-ECO, passed every check but slack and electrical.
+buffers, the clock tree's delay buffers downsized and two early
+buffer-SRAM clocks delayed, and then a new detailed route of every net. It
+repeats run 26 with one fix: the routed database is now saved before the
+ECO's timing report extracts it, because extraction dropped the router's
+patch shapes from run 26's database and GDS, which then failed drc and lvs
+(`runs/27-eco-patches.rst`). On run 27's final database, `signoff run`
+with `--only` passes drc, lvs, routing, slack, electrical, placement, size,
+design, bench and goals: func and shift, SS, TT and FF, setup +4.0 ps and
+hold +1.6 ps at worst. The pending rows of drc and lvs are removed. The
+last whole run, on run 24 before the ECO, passed every check but slack
+and electrical; the stopped whole run on run 26 had passed 20 checks,
+among them ir, gatesim, equiv, crossings, power and grid.
 
-The project's own measurements on run 26 meet utilization, scheduled
-offsets, hold-buffer area, SLVT share, idle power and scan, and miss the clock-tree
-targets (insertion 438.0 ps, skew 110.2 ps). Idle power now meets its
-target (13.73% of full load against 15.75% on run 24), because the ECO
-downsized the clock tree's delay buffers. Clock-tree trials on run 24's placement
-(`runs/25-clock-tree-trials.rst`) show where the tree above the gates
-loses its time; none is in the flow yet.
+The project's own measurements on run 27 meet utilization, scheduled
+offsets, hold-buffer area, SLVT share, idle power and scan, and miss the
+clock-tree targets (insertion 438.0 ps, skew 110.2 ps). The clock-tree
+targets stay open after three kinds of tree: the flow's tree with split
+root gates (runs 22 to 27), trunks built by script (run 25) and gate
+copies without delay buffers (run 28, through global route only,
+`runs/28-gate-copies-tree.rst`).
 
 The RTL is frozen at the tag `rtl-freeze` (the RTL of commit 6bc124b,
 unchanged since). An RTL change needs a reason from a report, a review or a
@@ -42,11 +42,10 @@ x 179.820 um and a die of 294.624 x 184.140 um, sized from run 19's area at
 
 The bench, coverage and mutant figures come from the commit that holds this
 README. Run 24 ran synthesis and placement at commit dd693df, its tree and
-global route at 39d70d9 and its detailed route at 41ebd9b. Run 26 ran its
-ECO, fill, the final stage and the measurements with the flow files of
-the commit that holds this README (the comments of `flow/eco.tcl` and
-`flow/config.mk` were edited while it ran). `runs/signoff.csv` holds the
-last recorded whole run (run 24).
+global route at 39d70d9 and its detailed route at 41ebd9b. Run 27 ran its
+ECO, fill, the final stage and the measurements with the flow files of the
+commit that holds this README. `runs/signoff.csv` holds the last recorded
+whole run (run 24).
 
 ## Targets
 
@@ -55,45 +54,42 @@ last recorded whole run (run 24).
 | grant to extrapolated matrix | 13 cycles at most | 13 | bench, every run with grants | met |
 | gradient loop round trip | 9 cycles at most | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | bench run workload | met |
-| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +4.0 ps at SS in func (0 failing endpoints); shift met | `signoff run --only slack,electrical`, run 26 (on its filled route) | met |
+| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +4.0 ps at SS in func (0 failing endpoints); shift met | `signoff run --only slack,electrical`, run 27 | met |
 | hold and removal | slack 0 or more | +1.6 ps at worst over func and shift at SS, TT and FF | as above | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | as above | met |
-| detailed route, DRC, LVS | no violation | router 0 violations on run 26; `signoff` drc and lvs fail on run 26's GDS (13 M2 shapes of the database missing, 42,403 V1.M2.EN.2 and 2,494 spacing markers); passed on run 24 | `signoff run`, runs 24 and 26 | open |
-| `clk_dsp` insertion delay | 350 ps at most | 438.0 ps | `make measure-clock_tree`, run 26 with its SPEF | open |
+| detailed route, DRC, LVS | no violation | router 0 violations; `signoff` drc, lvs and routing pass (run 26's GDS had lost the router's patches and failed) | `signoff run --only drc,lvs,routing`, run 27 | met |
+| `clk_dsp` insertion delay | 350 ps at most | 438.0 ps | `make measure-clock_tree`, run 27 with its SPEF | open |
 | `clk_dsp` skew | 80 ps at most | 110.2 ps (327.8 to 438.0 ps) | as above | open |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -122.3 to -57.1 ps; buffer SRAMs -101.0 to -77.9 ps (planned -60) | `make measure-clock_offsets`, run 26 with its SPEF | met |
-| hold buffers | 10% of cell area at most | 3.32% (592.7 of 17,870.7 um2) | `make measure-hold_buffers`, run 26 | met |
-| idle power | 15% of full load at most | 13.73% (3.085 of 22.476 mW at TT); the clock tree is 61.5% of idle power, the always-on `clk_dsp` tree from the mux 53.6% | `make measure-power`, run 26 | met |
-| SLVT share | 28% of cells at most | 7.36% (8.21% of area) | `make measure-slvt_share`, run 26 | met |
-| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.99% | `make measure-utilization`, run 26 | met |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -122.3 to -57.1 ps; buffer SRAMs -101.0 to -77.9 ps (planned -60) | `make measure-clock_offsets`, run 27 with its SPEF | met |
+| hold buffers | 10% of cell area at most | 3.32% (592.7 of 17,870.7 um2) | `make measure-hold_buffers`, run 27 | met |
+| idle power | 15% of full load at most | 13.73% (3.085 of 22.476 mW at TT); the clock tree is 61.5% of idle power, the always-on `clk_dsp` tree from the mux 53.6% | `make measure-power`, run 27 | met |
+| SLVT share | 28% of cells at most | 7.36% (8.21% of area) | `make measure-slvt_share`, run 27 | met |
+| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.99% | `make measure-utilization`, run 27 | met |
 | signal layers | M1 to M7 | M2 to M7 | `flow/config.mk` | met |
 | static IR drop | 3% a rail at most | 0.75% on VDD, 0.69% on VSS, fed at the chip's M8 crossings; 42.4 mW in the workload at TT | `signoff run`, run 24 | met |
 | placed cells | about 50,000 planned | 128,677 synthesized at S = 1 | `signoff run`, run 24 | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 26 | met |
+| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 or 801 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | `make scan-shift`, run 27 | met |
 
 ## Open items
 
-- Whole sign-off on run 26: the run of `signoff run signoff/pst.toml`
-  on the ECO's final database had not finished when these figures were
-  written (`runs/26-eco-reroute.rst` lists what it had passed). drc, lvs,
-  routing, ir and gatesim on the new route are therefore not yet judged.
-- Clock tree (DR-09): insertion 438.0 ps and skew 110.2 ps on run 26's
-  SPEF. Trials on run 24's placement (placement parasitics) put the latest
-  register at 363.7 ps and the skew at 89.5 ps with every clock gate copied
-  down to 40 sinks, no delay buffers and clusters of 12 within 30 um,
-  against 451.5 ps and 97.7 ps for the flow's tree, but the copies add 45%
-  to the always-on clock capacitance, which works against idle power.
-  The spread comes from the two long root-tree nets that feed the leaf
-  buffers. Trunks built by script were slower (459.2 and 507.7 ps).
-- LVS and DRC on run 26: the GDS lacks 13 M2 wires, vias or pins of the
-  database (`gds/wires`), and the deck reads 42,403 V1.M2.EN.2 markers and
-  about 2,500 spacing markers on it; run 24's GDS, streamed the same way,
-  passed both. The cause is not yet traced; both rows stand in
-  `signoff/pending`. routing, clocks, sdc, constrained, exceptions and
-  goals were not judged on run 26.
-- The ECO's route routes every net again (2 h 36 min, 41.9 GB), because
-  detailed routing in a new process does not keep the existing wires
-  (`runs/26-eco-reroute.rst`).
+- Clock tree (DR-09): insertion 438.0 ps and skew 110.2 ps on the routed
+  SPEF (run 27, the same route as run 26). Three kinds of tree have missed both limits: the
+  flow's tree with split root gates (runs 22 to 27), trunks built by
+  script (run 25, 459.2 and 507.7 ps on placement parasitics) and gate
+  copies without delay buffers (run 28: 442.6 ps and 154.7 ps at global
+  route, against 515.3 ps and 133.1 ps for the flow's tree read the same
+  way). The registers fall into 127 groups by their nearest clock gate,
+  each within a few ps, and the skew is set by a few groups at each end
+  (`runs/27-eco-patches.rst`). A probe that delayed the 11 earliest gates
+  with 17 BUFx2 cells read a skew of 71.6 ps, so padding the early gates
+  in the ECO is the next step for skew. The insertion delay is held by
+  the tree's depth: the mean register arrival is 377.7 ps.
+- Whole sign-off on run 27: not run to its end in one run. The checks
+  that the new GDS and route reach (drc, lvs, routing, slack, electrical)
+  pass on run 27; `runs/signoff.csv` still holds run 24's whole run.
+- The ECO's route routes every net again (2 h 36 min, 41.9 GB). A route
+  that kept the untouched wires stopped with DRT-1231 after 1 h 54 min
+  and took as long a pass as a full route (`runs/27-eco-patches.rst`).
 - The flow's hold repair sees `clk_scan` reach both ends of the grant FIFO
   crossing through the two clock muxes, and strings up to 15 hold buffers
   on those paths (0.47 ns of data path against a one-period bound, so
@@ -114,7 +110,7 @@ flow, and Python 3 with NumPy and pytest.
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; `eco` repairs the routed database (`flow/eco.tcl`) and routes every net again in a second process (`flow/eco_route.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs it (`flow/eco.tcl`) and routes every net again in a third process (`flow/eco_route.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
 | `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, SPEF, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
 | `make signoff` | every stage to GDS, the whole `signoff` run and the project's own measurements |
 | `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB` |
