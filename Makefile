@@ -69,7 +69,8 @@ $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl 
 # The sign-off run, the measurements and the views read the same final files, so they
 # run side by side; the sign-off run's log is build/signoff_run.log. The
 # stage table build/stage_times.txt starts empty and the flow's own step
-# times go to build/flow_elapsed.txt.
+# times go to build/flow_elapsed.txt. The sign-off run writes its figures to
+# runs/signoff.csv.
 SIGNOFF_JOBS = 10
 signoff: macro_power
 	mkdir -p build && rm -f $(STAGE_TIMES)
@@ -81,7 +82,7 @@ signoff: macro_power
 	$(MAKE) --no-print-directory final
 	$(TIMED) ir_sources $(MAKE) --no-print-directory measure-ir_sources
 	cp build/measure/ir_sources.toml signoff/pst_ir_sources.toml
-	$(TIMED) signoff+measure sh -c '(signoff run signoff/pst.toml -j $(SIGNOFF_JOBS) > build/signoff_run.log 2>&1; \
+	$(TIMED) signoff+measure sh -c '(signoff run signoff/pst.toml -j $(SIGNOFF_JOBS) --record > build/signoff_run.log 2>&1; \
 	  echo $$? > build/signoff_run.rc) & $(MAKE) --no-print-directory -k measure scan-shift handoff-check; m=$$?; wait; \
 	  tail -40 build/signoff_run.log; [ "$$(cat build/signoff_run.rc)" = 0 ] && [ $$m = 0 ]'
 	$(ORFS) elapsed > build/flow_elapsed.txt 2>&1 || true
