@@ -25,7 +25,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   FLOW_VARIANT=$(FLOW_VARIANT) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 FLOW_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts openroad -no_init -no_splash -threads 14 -exit
 
-.PHONY: synth units floorplan place cts grt route eco final timing timing-final image congestion-image check_floorplan check-scan-crossing ci-flow clean signoff scan-shift
+.PHONY: synth units floorplan place cts grt route eco final timing timing-final image units-image congestion-image check_floorplan check-scan-crossing ci-flow clean signoff scan-shift
 
 # Stages
 synth floorplan cts grt route:
@@ -46,6 +46,7 @@ final:
 	$(TIMED) finish $(ORFS) finish
 	$(TIMED) timing-final $(MAKE) --no-print-directory timing-final
 	$(TIMED) images $(MAKE) --no-print-directory image IMAGE_STAGE=6_final
+	$(MAKE) --no-print-directory units-image
 	$(MAKE) --no-print-directory congestion-image
 
 # Timing ECO on the routed database
@@ -119,6 +120,12 @@ image:
 	IMAGE_ODB=$(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/$(IMAGE_STAGE).odb IMAGE_FILE=$(FLOW_REPORTS)/$(IMAGE_STAGE).png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/save_image.tcl
 
+# Picture of the final layout with each unit in its own colour and its name
+# where its cells are densest (the README's picture)
+units-image:
+	IMAGE_ODB=$(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/6_final.odb IMAGE_FILE=$(FLOW_REPORTS)/6_final_units.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads 1 -exit flow/save_units_image.tcl
+
 # Picture of the estimated congestion of the routed placement
 congestion-image:
 	IMAGE_ODB=$(FLOW_WORK)/results/asap7/pst/$(FLOW_VARIANT)/6_final.odb IMAGE_FILE=$(FLOW_REPORTS)/6_final_congestion.png \
@@ -144,3 +151,20 @@ include mk/tests.mk
 include mk/measure.mk
 include mk/handoff.mk
 include mk/model.mk
+
+# Leakage recovery study on the final database (not part of the flow): threshold
+# swaps where setup slack allows, leakage by kind of cell before and after, and
+# the worst slack of each mode and corner with the swaps applied
+STUDY_DIR = build/study
+STUDY_RUN = . $(FLOW_OBJECTS)/vars.sh && STUDY_ODB=$(ROUTE_RESULTS)/6_final.odb STUDY_SPEF=$(ROUTE_RESULTS)/6_final.spef \
+  STUDY_SWAPS=$(STUDY_DIR)/masters.txt STUDY_MARGIN=10 openroad -no_init -no_splash -threads 1 -exit
+.PHONY: leakage-study
+leakage-study: $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(STUDY_DIR)
+	$(STUDY_RUN) scripts/studies/leakage_recovery.tcl 2>&1 | tee $(STUDY_DIR)/leakage_recovery.txt
+	grep -q "masters of every instance" $(STUDY_DIR)/leakage_recovery.txt
+	for case in func:SS func:FF shift:SS shift:FF; do \
+	  export STUDY_MODE=$${case%:*} STUDY_CORNER=$${case#*:}; $(STUDY_RUN) scripts/studies/swap_timing.tcl 2>&1 \
+	    | tee $(STUDY_DIR)/swap_timing_$${case%:*}_$${case#*:}.txt | grep -v "^\[WARNING STA-1212\]"; \
+	  grep -q "after [0-9]* swaps" $(STUDY_DIR)/swap_timing_$${case%:*}_$${case#*:}.txt || exit 1; \
+	done

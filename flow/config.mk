@@ -158,6 +158,11 @@ export PST_ROUTE_SETUP_MARGIN = 10
 export PST_ROUTE_HOLD_MARGIN = 15
 export PST_ROUTE_REPAIR_TNS = 30
 export PST_ROUTE_REPAIR_ITERATIONS = 150
+# Hold repair at global route and in the ECO runs in rounds of this many
+# passes and stops after a round that gains nothing (flow/hold_repair.tcl);
+# run 30's global route needed 2,060 passes.
+export PST_HOLD_ROUND_PASSES = 100
+export PST_HOLD_MAX_ROUNDS = 40
 
 # Residual timing ECO on the routed database (flow/eco_extract.tcl,
 # flow/eco.tcl, then flow/eco_route.tcl, make eco)

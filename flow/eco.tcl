@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
 
 source [file join [file dirname [info script]] eco_timing.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -86,8 +87,8 @@ repair_timing -setup -setup_margin $::env(PST_ECO_SETUP_MARGIN) \
   -max_iterations $::env(PST_ECO_ITERATIONS) -verbose
 set_dont_use [get_lib_cells */SDFH*]
 
-# Repair hold at both corners
-repair_timing -hold -hold_margin $::env(PST_ECO_HOLD_MARGIN) -verbose
+# Repair hold at both corners, in rounds (flow/hold_repair.tcl)
+pst_repair_hold $::env(PST_ECO_HOLD_MARGIN) eco
 
 # Legalize the changed cells
 detailed_placement

@@ -4,6 +4,7 @@
 # extraction, so that detailed routing runs once.
 
 source [file join [file dirname [info script]] clock_balance.tcl]
+source [file join [file dirname [info script]] hold_repair.tcl]
 
 proc pst_report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -58,8 +59,8 @@ repair_timing -setup -setup_margin $::env(PST_ROUTE_SETUP_MARGIN) -repair_tns $:
   -max_iterations $::env(PST_ROUTE_REPAIR_ITERATIONS) -verbose
 set_dont_use [get_lib_cells */SDFH*]
 
-# Repair hold at both corners with a margin
-repair_timing -hold -hold_margin $::env(PST_ROUTE_HOLD_MARGIN) -verbose
+# Repair hold at both corners with a margin, in rounds (flow/hold_repair.tcl)
+pst_repair_hold $::env(PST_ROUTE_HOLD_MARGIN) route
 
 # Legalize and route the changed nets
 detailed_placement

@@ -1,0 +1,42 @@
+# Hold repair in rounds that end when a round gains nothing
+# repair_timing -hold stops only after a pass that inserts no buffer. On the
+# global route of a run from an empty build at commit b54710f, one endpoint
+# (u_wb.stored[0][33]/SI, -4.6 ps) took a buffer in every pass with no change
+# in any slack: after 60 passes the worst hold slack and the TNS stayed at
+# -4.611 and -6.840 ps while 1,320 passes added about 1,000 buffers in 20
+# minutes, and the tool's own limit (20% of the instances) lay hours away.
+# The repair therefore runs PST_HOLD_ROUND_PASSES passes at a time and stops
+# after a round in which neither the worst hold slack, the hold TNS nor the
+# number of endpoints under the margin improved, or after
+# PST_HOLD_MAX_ROUNDS rounds.
+
+proc pst_hold_state {margin} {
+  set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_cmd min] * 1e12}]
+  set under [llength [find_timing_paths -path_delay min -slack_max $margin \
+    -group_path_count 1000000 -endpoint_path_count 1]]
+  return [list $worst $tns $under]
+}
+
+proc pst_repair_hold {margin label} {
+  set passes $::env(PST_HOLD_ROUND_PASSES)
+  set rounds $::env(PST_HOLD_MAX_ROUNDS)
+  lassign [pst_hold_state $margin] worst tns under
+  puts [format "pst hold: %s before, worst %.2f ps, TNS %.2f ps, %d endpoints under %s ps" \
+    $label $worst $tns $under $margin]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    if {$under == 0} {
+      break
+    }
+    repair_timing -hold -hold_margin $margin -max_passes $passes -verbose
+    lassign [pst_hold_state $margin] worst2 tns2 under2
+    puts [format "pst hold: %s round %d, worst %.2f ps, TNS %.2f ps, %d endpoints under %s ps" \
+      $label $round $worst2 $tns2 $under2 $margin]
+    set gained [expr {$worst2 > $worst + 0.01 || $tns2 > $tns + 0.01 || $under2 < $under}]
+    lassign [list $worst2 $tns2 $under2] worst tns under
+    if {!$gained} {
+      puts "pst hold: $label stops, round $round gained nothing"
+      break
+    }
+  }
+}
