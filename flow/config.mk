@@ -160,7 +160,8 @@ export PST_ROUTE_REPAIR_TNS = 30
 export PST_ROUTE_REPAIR_ITERATIONS = 150
 # Hold repair at global route and in the ECO runs in rounds of this many
 # passes and stops after a round that gains nothing (flow/hold_repair.tcl);
-# run 30's global route needed 2,060 passes.
+# one pass repairs every endpoint under the margin (run 30's global route:
+# 2,024 endpoints in 2,060 iterations of one call).
 export PST_HOLD_ROUND_PASSES = 100
 export PST_HOLD_MAX_ROUNDS = 40
 

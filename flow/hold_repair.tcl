@@ -1,14 +1,17 @@
 # Hold repair in rounds that end when a round gains nothing
-# repair_timing -hold stops only after a pass that inserts no buffer. On the
-# global route of a run from an empty build at commit b54710f, one endpoint
-# (u_wb.stored[0][33]/SI, -4.6 ps) took a buffer in every pass with no change
-# in any slack: after 60 passes the worst hold slack and the TNS stayed at
-# -4.611 and -6.840 ps while 1,320 passes added about 1,000 buffers in 20
-# minutes, and the tool's own limit (20% of the instances) lay hours away.
-# The repair therefore runs PST_HOLD_ROUND_PASSES passes at a time and stops
-# after a round in which neither the worst hold slack, the hold TNS nor the
-# number of endpoints under the margin improved, or after
-# PST_HOLD_MAX_ROUNDS rounds.
+# repair_timing -hold stops only after a pass that inserts no buffer, and
+# one pass works through every endpoint under the margin, one endpoint an
+# iteration of its progress table. The rounds bound it: PST_HOLD_ROUND_PASSES
+# passes at a time, and a stop after a round in which neither the worst hold
+# slack, the hold TNS nor the number of endpoints under the margin improved,
+# or after PST_HOLD_MAX_ROUNDS rounds. The table's worst slack and TNS count
+# only slack below zero, so they stay flat through most of a pass when one
+# endpoint cannot be repaired (run 30: -1.8 ps for 1,800 of 2,060
+# iterations; the release run's global route: -4.6 ps), while the endpoints
+# between zero and the margin are repaired one by one. A second call takes
+# up what the first left: on the release run's global route the first left
+# 66 endpoints under 15 ps, the worst at -4.61 ps, and the second left one,
+# at +14.77 ps.
 
 proc pst_hold_state {margin} {
   set worst [expr {[sta::worst_slack_cmd min] * 1e12}]
