@@ -46,3 +46,12 @@ close $stream
 puts "swap timing: $::env(STUDY_MODE) at $corner after $count swaps"
 report_worst_slack -max
 report_worst_slack -min
+
+# The same figures with every delay and arrival found again, since the
+# leakage study's own process read a worst setup slack that this
+# incremental update does not
+sta::delays_invalid
+sta::arrivals_invalid
+puts "swap timing: $::env(STUDY_MODE) at $corner after $count swaps, delays found again"
+report_worst_slack -max
+report_worst_slack -min
