@@ -29,3 +29,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 28-gate-copies-tree,508d8d9+,tree and global route (trial flow not committed),-36.5,-1959.2,5.6,0,,,gate copies of at most 40 sinks; ungated registers in groups of 40; -no_insertion_delay: latest register 442.6 ps and skew 154.7 ps at global route against 515.3 and 133.1 ps for the flow's tree; 5050 hold buffers at the tree; not taken into the flow
 29-skew-padding,8dd6a10+,eco and final (every net routed again; window 72 set by hand),-1.1,-2.9,-1.6,0,,17893,run 27's ECO with 14 BUFx2 ahead of 11 early clock gates (2 rounds); 202 resizes (195 VT) and 238 hold buffers; detailed route 8 iterations to 0 (2 h 32 min); signoff slack fails by 1.1 ps setup (4 endpoints) and 1.6 ps hold (5 SI endpoints); skew 72.5 ps (met) insertion 438.7 ps; kept as a trial
 30-route-once-flow,aa51d38+,final (one detailed route; swaps only after it),5.0,0.0,0.7,0,0,17962,run 24's placement; SLVT tree buffers; gate balancing in the tree and global-route hooks; global route repaired to -6.2 ps with margins; one detailed route at 14 threads 1 h 30 min to 0 violations; 7 threshold swaps after it; signoff slack and electrical pass; skew 75.9 ps insertion 431.4 ps on the SPEF
+31-release-run,9f4c1cc (synthesis to tree at b54710f),final and whole sign-off (make signoff from an empty build),5.3,0.0,-54.1,0,0,17910,release run on a clean clone at 14 threads; a first part at b54710f was stopped in global-route hold repair on a misread progress table; 3 h 30 min to the GDS and 4 h 7 min to the verdict; one detailed route 1 h 12 min 45.8 GB; 5 threshold swaps after it; SIGNOFF FAIL: shift hold from scan_in to SI (-54.1 ps SS) and removal at the reset synchroniser (-26.8 ps) against the port budget's reference register chosen at global route; three scan_in ports without a buffer; skew 57.9 ps (met) insertion 383.8 ps; idle 27.86% at SS
+32-leakage-recovery-study,9f4c1cc,study on run 30's final database (no database changed),4.2,,12.3,,,,threshold swaps of 103595 data cells where setup slack allowed (margin 10 ps): leakage 2.569 to 1.543 mW at SS (default state probabilities); fresh timing func SS setup 5.02 to 4.20 ps hold 9.30 to 12.34 ps; estimated idle share 22.3% at SS; the clock tree's SLVT buffers are half of what is left
