@@ -57,12 +57,23 @@ ECO_REPORT = $(FLOW_REPORTS)/5_eco.txt
 
 eco: $(ECO_REPORT)
 
-$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl $(FLOW_OBJECTS)/vars.sh
+# An ECO route that stops with DRT-1231 is run again, up to three times,
+# once flow/eco_open_pins.tcl has taken the wires off the nets it names.
+$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_timing.tcl \
+  flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
 	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
 	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
 	$(FLOW_RUN) flow/eco_extract.tcl 2>&1 | tee $@.partial
 	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee -a $@.partial
-	$(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee -a $@.partial
+	for attempt in 1 2 3; do \
+	  $(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee $@.route; status=$$?; cat $@.route >> $@.partial; \
+	  [ $$status = 0 ] && break; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $@.route); \
+	  [ -n "$$pins" ] && [ $$attempt -lt 3 ] || exit 1; \
+	  . $(FLOW_OBJECTS)/vars.sh && PST_ECO_OPEN_PINS="$$pins" openroad -no_init -no_splash -exit flow/eco_open_pins.tcl 2>&1 \
+	    | tee -a $@.partial || exit 1; \
+	done
+	rm -f $@.route
 	mv $@.partial $@
 
 # Every stage to GDS, the whole sign-off run, the project's own measurements
@@ -168,3 +179,19 @@ leakage-study: $(FLOW_OBJECTS)/vars.sh
 	    | tee $(STUDY_DIR)/swap_timing_$${case%:*}_$${case#*:}.txt | grep -v "^\[WARNING STA-1212\]"; \
 	  grep -q "after [0-9]* swaps" $(STUDY_DIR)/swap_timing_$${case%:*}_$${case#*:}.txt || exit 1; \
 	done
+
+# Port timing once the constraints are sourced again: the check of
+# flow/port_timing.tcl must stop on run 31's written SDC, in which every
+# clk_scan path was cut, and pass on the final SDC that the flow writes now
+# (scripts/studies/port_timing_check.tcl)
+PORT_CHECK_BAD_SDC = runs/reports/31-6_final.sdc
+PORT_CHECK_SDC ?= $(ROUTE_RESULTS)/6_final.sdc
+PORT_CHECK_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts PST_SDC_FILE=$(CURDIR)/constraints/pst_flow.sdc \
+  openroad -no_init -no_splash -threads 4 -exit scripts/studies/port_timing_check.tcl 2>&1 | grep -v "^\[WARNING STA-1212\]"
+.PHONY: port-timing-check
+port-timing-check: $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(STUDY_DIR)
+	! STUDY_SDC=$(PORT_CHECK_BAD_SDC) $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check_bad.txt
+	grep -q "stopped: pst sdc: no timed path at the ports" $(STUDY_DIR)/port_check_bad.txt
+	STUDY_SDC=$(PORT_CHECK_SDC) $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check.txt
+	grep -q "port check: .*: ports timed" $(STUDY_DIR)/port_check.txt

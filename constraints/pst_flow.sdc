@@ -24,8 +24,18 @@ if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
   set_clock_latency -80 $sram_clocks
 }
 
+# Exceptions once only
+# A step that sources these constraints again over the SDC that it loaded
+# (the tree, global route, the ECO and the final report, for port budgets on
+# their own parasitics) sets ::pst_keep_exceptions, and the clock groups and
+# exceptions loaded with that SDC stay, so that each is defined once; in
+# run 31 each such step added another copy of the clock groups.
+set pst_new_exceptions [expr {!([info exists ::pst_keep_exceptions] && $::pst_keep_exceptions)}]
+
 # The clock muxes pass either clk_scan or a functional clock, so the two never meet on a register
-set_clock_groups -physically_exclusive -group clk_scan -group {clk_dsp clk_slot}
+if {$pst_new_exceptions} {
+  set_clock_groups -physically_exclusive -group clk_scan -group {clk_dsp clk_slot}
+}
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk_*]
@@ -65,15 +75,19 @@ set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Cut scan_en to scan_out, because scan_en only holds scan_out at 0 in functional mode and stays at 1 through a shift
-set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+if {$pst_new_exceptions} {
+  set_false_path -from [get_ports scan_en] -to [get_ports scan_out*]
+}
 
 # Grant FIFO crossing
-# Bound the Gray pointers and FIFO words to one clk_dsp period each way, because the two clocks are asynchronous
-set_max_delay -ignore_clock_latency 888.89 -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
-set_max_delay -ignore_clock_latency 888.89 -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
-# Cut hold between the asynchronous clocks, since the synchronisers take any arrival
-set_false_path -hold -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
-set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
+if {$pst_new_exceptions} {
+  # Bound the Gray pointers and FIFO words to one clk_dsp period each way, because the two clocks are asynchronous
+  set_max_delay -ignore_clock_latency 888.89 -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
+  set_max_delay -ignore_clock_latency 888.89 -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
+  # Cut hold between the asynchronous clocks, since the synchronisers take any arrival
+  set_false_path -hold -from [get_clocks clk_slot] -to [get_clocks clk_dsp]
+  set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
+}
 # Cut the crossing's functional D paths under clk_scan, because they serve no
 # mode: in test mode both clock muxes pass clk_scan, so the write pointer and
 # the FIFO words into clk_dsp and the read pointer into clk_slot are launched
@@ -83,10 +97,12 @@ set_false_path -hold -from [get_clocks clk_dsp] -to [get_clocks clk_slot]
 # reaches them. The shift constraints cut the same paths, and
 # scripts/check_scan_crossing.tcl proves that every end of them is a scan
 # flop with SE at 1 in shift.
-set slot_side [get_pins -of_objects [get_cells {u_grant.storage* u_grant.write_gray* u_grant.write_binary*}] -filter "direction == output"]
-set dsp_side [get_pins -of_objects [get_cells {u_grant.read_gray* u_grant.read_binary*}] -filter "direction == output"]
-set_false_path -from [get_clocks clk_scan] -through $slot_side -to [get_pins {u_grant.event_*/D u_grant.u_write_sync.stage1*/D}]
-set_false_path -from [get_clocks clk_scan] -through $dsp_side -to [get_pins u_grant.u_read_sync.stage1*/D]
+if {$pst_new_exceptions} {
+  set slot_side [get_pins -of_objects [get_cells {u_grant.storage* u_grant.write_gray* u_grant.write_binary*}] -filter "direction == output"]
+  set dsp_side [get_pins -of_objects [get_cells {u_grant.read_gray* u_grant.read_binary*}] -filter "direction == output"]
+  set_false_path -from [get_clocks clk_scan] -through $slot_side -to [get_pins {u_grant.event_*/D u_grant.u_write_sync.stage1*/D}]
+  set_false_path -from [get_clocks clk_scan] -through $dsp_side -to [get_pins u_grant.u_read_sync.stage1*/D]
+}
 
 # Reset
 # Time rst_n from the mean clk_scan arrival, as the shift constraints do, so

@@ -27,7 +27,11 @@ foreach inst [$block getInsts] {
 puts "pst clock: $swapped clock buffers, gates and the clk_dsp mux swapped to SLVT"
 
 # Time the built tree in functional mode
+# The exceptions stay as loaded, and the SDC that this stage writes leaves out
+# the reference pins of the port budgets (flow/port_timing.tcl).
+source [file join [file dirname [info script]] port_timing.tcl]
 set ::clock_tree_built 1
+set ::pst_keep_exceptions 1
 source $::env(PST_SDC_FILE)
 
 # Drop the SRAM clock latency of the placement constraints
@@ -41,6 +45,7 @@ unset_clock_latency [get_pins *u_macro/clk]
 # tree's latency after the tree and fail the test-mode reset bypass by about
 # 170 ps. The SDC no longer sets it once the tree is built.
 unset_path_exceptions -from [get_ports rst_n]
+pst_check_port_timing
 set_case_analysis 0 [get_ports test_mode]
 estimate_parasitics -placement
 

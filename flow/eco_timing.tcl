@@ -1,5 +1,7 @@
 # Timing ECO reports
 
+source [file join [file dirname [info script]] port_timing.tcl]
+
 proc pst_eco_slack {label} {
   foreach corner $::env(CORNERS) {
     set scene [sta::find_scene $corner]
@@ -22,12 +24,9 @@ proc pst_eco_read_spef {spef} {
     read_spef -corner $corner $spef
   }
   # Source the constraints again on the routed parasitics. The port budgets
-  # count from the register nearest the mean clock arrival, and the database
-  # keeps the one chosen when the tree was built; sign-off chooses it on the
-  # routed layout, so a shift-mode hold miss from scan_in went unseen here.
-  set ::clock_tree_built 1
-  source $::env(PST_SDC_FILE)
-  set_propagated_clock [all_clocks]
+  # count from the register nearest the mean clock arrival, which sign-off
+  # chooses on the routed layout (flow/port_timing.tcl).
+  pst_source_constraints
 }
 
 # Late clk_dsp arrival at a pin at the slow corner, in ps

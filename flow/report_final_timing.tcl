@@ -7,6 +7,10 @@ set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }
+# Source the constraints on the final parasitics, since the written SDC
+# counts the ports from the clock edge (flow/port_timing.tcl)
+source [file join [file dirname [info script]] port_timing.tcl]
+pst_source_constraints
 
 # Report slack at each corner
 foreach corner $::env(CORNERS) {

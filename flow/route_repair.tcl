@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] clock_balance.tcl]
 source [file join [file dirname [info script]] hold_repair.tcl]
+source [file join [file dirname [info script]] port_timing.tcl]
 
 proc pst_report_slack {label} {
   foreach corner $::env(CORNERS) {
@@ -18,16 +19,7 @@ proc pst_report_slack {label} {
 }
 
 estimate_parasitics -global_routing
-
-# Source the constraints again on these parasitics
-# The port budgets count from the register nearest the mean clock arrival,
-# and the database keeps the one chosen when the tree was built; sign-off
-# chooses it on the routed layout. On run 24 the routed layout moved it, and
-# shift hold from scan_in missed by 14.2 ps where global route had met it.
-set ::clock_tree_built 1
-source $::env(PST_SDC_FILE)
 set_propagated_clock [all_clocks]
-pst_report_slack "before repair"
 
 # Keep the routed state before repair
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt_unrepaired.odb
@@ -42,6 +34,14 @@ pst_clock_delay_early_srams {estimate_parasitics -global_routing}
 pst_clock_balance_gates $::env(PST_ROUTE_SKEW_WINDOW) route {estimate_parasitics -global_routing} 0
 unset_case_analysis [get_ports test_mode]
 estimate_parasitics -global_routing
+
+# Source the constraints again on the balanced tree
+# The port budgets count from the register nearest the mean clock arrival,
+# which sign-off chooses on the routed layout; chosen before the balance, it
+# would be one whose arrival the balance then moved. The SDC loaded here has
+# no reference pins (flow/port_timing.tcl), so the ports are timed only from
+# here on.
+pst_source_constraints
 pst_report_slack "after balance"
 
 # Repair slew and capacitance first

@@ -246,7 +246,27 @@ foreach entry $chains {
     error "scan_stitch: chain $index in $domain has no flops"
   }
   set chain [::scan_clear_ends $chain $first_stages]
-  set previous [::scan_input_net [::scan_port scan_in $index]]
+  set in_port [::scan_port scan_in $index]
+  set previous [::scan_input_net $in_port]
+
+  # Take the port through a buffer beside its pin
+  # The scan inputs reach no cell before stitching, so the placer's port
+  # buffering passes them by, and without this buffer a port drove its first
+  # SI straight (run 31: scan_in 0, 3 and 5 failed sign-off's port-buffer
+  # rule wherever hold repair had added none).
+  if {$previous eq [$in_port getNet]} {
+    set port_buffer [odb::dbInst_create $block $port_buffer_master scan_in_buffer_$index]
+    set buffered_net [odb::dbNet_create $block scan_in_buffered_$index]
+    [$port_buffer findITerm A] connect $previous
+    [$port_buffer findITerm Y] connect $buffered_net
+    set pin_box [$in_port getBBox]
+    set core [$block getCoreArea]
+    set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [$port_buffer_master getWidth])}]
+    set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [$port_buffer_master getHeight])}]
+    $port_buffer setLocation $x $y
+    $port_buffer setPlacementStatus PLACED
+    set previous $buffered_net
+  }
   foreach inst $chain {
     set shift [$inst findITerm SI]
     if {[$shift getNet] ne "NULL"} {

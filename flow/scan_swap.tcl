@@ -110,3 +110,24 @@ foreach name $others {
 dict for {master count} $kept {
   puts "scan_swap: $count $master left unscanned"
 }
+
+# Write the floorplan's SDC from the project's constraints
+# The swap destroys each flop and makes it again, and OpenSTA then drops the
+# old pins from the exceptions that named them: the grant crossing's two cuts
+# lost their -through and -to pins, and the SDC written after the swap cut
+# every path from clk_scan from placement on (run 31's 2_1_floorplan.sdc to
+# 6_final.sdc). Every later stage loads this SDC, so it is the project's
+# constraints, copied as they are, which find the new pins when read.
+proc ::orfs_write_sdc {output_file} {
+  if {!$::env(WRITE_ODB_AND_SDC_EACH_STAGE)} {
+    return
+  }
+  set stream [open $::env(PST_SDC_FILE)]
+  set text [read $stream]
+  close $stream
+  set stream [open $output_file w]
+  puts $stream "# Written by flow/scan_swap.tcl: a copy of $::env(PST_SDC_FILE), read again by each stage once the scan flops are in"
+  puts -nonewline $stream $text
+  close $stream
+  puts "scan_swap: $output_file copied from the project's constraints"
+}
