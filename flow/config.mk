@@ -175,6 +175,11 @@ export PST_HOLD_MAX_ROUNDS = 40
 # that the ECO added, resized or moved, and none if there are none.
 export PST_ECO_SETUP_MARGIN = 5
 export PST_ECO_HOLD_MARGIN = 0
+# Hold misses after the route are repaired first by slower thresholds, which
+# keep the wires: each path is lifted to 3 ps, through cells whose outputs
+# have 30 ps of setup slack to spare
+export PST_ECO_HOLD_SWAP_TARGET = 3
+export PST_ECO_HOLD_SWAP_SETUP = 30
 export PST_ECO_CAP_MARGIN = 5
 export PST_ECO_SLEW_MARGIN = 5
 export PST_ECO_ITERATIONS = 100

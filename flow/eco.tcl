@@ -37,6 +37,10 @@ repair_timing -setup -setup_margin $::env(PST_ECO_SETUP_MARGIN) -sequence vt_swa
   -max_iterations $::env(PST_ECO_ITERATIONS) -verbose
 pst_eco_slack "swapped"
 
+# Repair hold by slower thresholds, which keep every wire (flow/hold_repair.tcl)
+pst_hold_slower_swaps $::env(PST_ECO_HOLD_SWAP_TARGET) $::env(PST_ECO_HOLD_SWAP_SETUP) 20
+pst_eco_slack "slowed"
+
 # Keep every wire when the swaps leave nothing to repair
 # In this process a swap takes the wires off the swapped cell's nets (7
 # swaps left 21 nets without wires in run 30), so with setup, hold, slew and
