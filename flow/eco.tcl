@@ -41,17 +41,27 @@ pst_eco_slack "swapped"
 pst_hold_slower_swaps $::env(PST_ECO_HOLD_SWAP_TARGET) $::env(PST_ECO_HOLD_SWAP_SETUP) 20
 pst_eco_slack "slowed"
 
-# Keep every wire when the swaps leave nothing to repair
+# Keep every wire when the swaps leave no setup, slew or capacitance to repair
 # In this process a swap takes the wires off the swapped cell's nets (7
-# swaps left 21 nets without wires in run 30), so with setup, hold, slew and
+# swaps left 21 nets without wires in run 30), so with setup, slew and
 # capacitance met the swaps are only listed, and flow/eco_route.tcl applies
 # them to the routed database in a process without global routing, which
 # keeps every wire.
+# Hold misses left by the swaps are reported and left to sign-off: they need
+# buffers and new wires, and the buffering path below stops on the routed
+# database (RSZ-0074, "failed to build tree from global routes", in release
+# run 33's ECO, since the database holds no global routes for incremental
+# routing to start from). The global-route hook's hold margin is what keeps
+# hold after the route.
 set clean 1
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0 || [sta::worst_slack_scene $scene min] < $::env(PST_ECO_HOLD_MARGIN) * 1e-12} {
+  if {[sta::worst_slack_scene $scene max] < 0} {
     set clean 0
+  }
+  set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
+  if {$hold < $::env(PST_ECO_HOLD_MARGIN)} {
+    puts [format "pst eco: hold misses left for sign-off at the %s corner, worst %.1f ps" $corner $hold]
   }
 }
 set slew_violations [sta::max_slew_violation_count]
