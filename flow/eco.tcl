@@ -34,7 +34,27 @@ global_route -start_incremental
 # resizer's swap needs incremental global routing running: outside it the
 # swap's database callback stopped the process (SIGSEGV, run 30).
 repair_timing -setup -setup_margin $::env(PST_ECO_SETUP_MARGIN) -sequence vt_swap \
+  -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp \
   -max_iterations $::env(PST_ECO_ITERATIONS) -verbose
+
+# Take back every change but a threshold swap
+# The vt_swap sequence also resized one cell and swapped the pins of two in
+# release run 33; a new size has other pin shapes, and swapped pins other
+# connections, which the routed wires do not fit.
+set reverted 0
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    error "pst eco: [$inst getName] was added by the threshold swaps"
+  }
+  set old_master [lindex [dict get $before [$inst getName]] 0]
+  set master [[$inst getMaster] getName]
+  if {$old_master ne $master && [regsub {_(L|SL|R)$} $old_master ""] ne [regsub {_(L|SL|R)$} $master ""]} {
+    $inst swapMaster [[ord::get_db] findMaster $old_master]
+    puts "pst eco: $master taken back to $old_master at [$inst getName]"
+    incr reverted
+  }
+}
+puts "pst eco: $reverted changes other than threshold swaps taken back"
 pst_eco_slack "swapped"
 
 # Repair hold by slower thresholds, which keep every wire (flow/hold_repair.tcl)
@@ -47,17 +67,17 @@ pst_eco_slack "slowed"
 # capacitance met the swaps are only listed, and flow/eco_route.tcl applies
 # them to the routed database in a process without global routing, which
 # keeps every wire.
-# Hold misses left by the swaps are reported and left to sign-off: they need
-# buffers and new wires, and the buffering path below stops on the routed
-# database (RSZ-0074, "failed to build tree from global routes", in release
-# run 33's ECO, since the database holds no global routes for incremental
-# routing to start from). The global-route hook's hold margin is what keeps
-# hold after the route.
-set clean 1
+# Setup and hold misses left by the swaps are reported and left to sign-off:
+# they need buffers or new sizes and new wires, and the buffering path below
+# stops on the routed database (RSZ-0074, "failed to build tree from global
+# routes", in release run 33's ECO, since the database holds no global
+# routes for incremental routing to start from). The global-route hook's
+# margins are what keep setup and hold after the route.
 foreach corner $::env(CORNERS) {
   set scene [sta::find_scene $corner]
-  if {[sta::worst_slack_scene $scene max] < 0} {
-    set clean 0
+  set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
+  if {$setup < 0} {
+    puts [format "pst eco: setup misses left for sign-off at the %s corner, worst %.1f ps" $corner $setup]
   }
   set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
   if {$hold < $::env(PST_ECO_HOLD_MARGIN)} {
@@ -69,7 +89,7 @@ set cap_violations [sta::max_capacitance_violation_count]
 puts "pst eco: $slew_violations slew and $cap_violations capacitance violations after the swaps"
 set swap_list $::env(RESULTS_DIR)/5_2_route_eco_swaps.txt
 file delete -force $swap_list
-if {$clean && $slew_violations == 0 && $cap_violations == 0} {
+if {$slew_violations == 0 && $cap_violations == 0} {
   set stream [open $swap_list w]
   set count 0
   foreach inst [$block getInsts] {

@@ -11,7 +11,11 @@ if {[file exists $swap_list]} {
   set stream [open $swap_list]
   set count 0
   while {[gets $stream line] >= 0} {
-    lassign $line name master_name
+    # Split at the last space: names keep the database's backslashes, which
+    # a Tcl list would read as escapes
+    set split [string last " " $line]
+    set name [string range $line 0 [expr {$split - 1}]]
+    set master_name [string range $line [expr {$split + 1}] end]
     set inst [$block findInst $name]
     set master [[ord::get_db] findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
