@@ -186,12 +186,12 @@ leakage-study: $(FLOW_OBJECTS)/vars.sh
 # (scripts/studies/port_timing_check.tcl)
 PORT_CHECK_BAD_SDC = runs/reports/31-6_final.sdc
 PORT_CHECK_SDC ?= $(ROUTE_RESULTS)/6_final.sdc
-PORT_CHECK_RUN = . $(FLOW_OBJECTS)/vars.sh && SCRIPTS_DIR=$(FLOW_HOME)/scripts PST_SDC_FILE=$(CURDIR)/constraints/pst_flow.sdc \
-  openroad -no_init -no_splash -threads 4 -exit scripts/studies/port_timing_check.tcl 2>&1 | grep -v "^\[WARNING STA-1212\]"
+PORT_CHECK_ENV = . $(FLOW_OBJECTS)/vars.sh && export SCRIPTS_DIR=$(FLOW_HOME)/scripts PST_SDC_FILE=$(CURDIR)/constraints/pst_flow.sdc
+PORT_CHECK_RUN = openroad -no_init -no_splash -threads 4 -exit scripts/studies/port_timing_check.tcl 2>&1 | grep -v "^\[WARNING STA-1212\]"
 .PHONY: port-timing-check
 port-timing-check: $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(STUDY_DIR)
-	! STUDY_SDC=$(PORT_CHECK_BAD_SDC) $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check_bad.txt
+	$(PORT_CHECK_ENV) STUDY_SDC=$(PORT_CHECK_BAD_SDC) && ! $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check_bad.txt
 	grep -q "stopped: pst sdc: no timed path at the ports" $(STUDY_DIR)/port_check_bad.txt
-	STUDY_SDC=$(PORT_CHECK_SDC) $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check.txt
+	$(PORT_CHECK_ENV) STUDY_SDC=$(PORT_CHECK_SDC) && $(PORT_CHECK_RUN) | tee $(STUDY_DIR)/port_check.txt
 	grep -q "port check: .*: ports timed" $(STUDY_DIR)/port_check.txt

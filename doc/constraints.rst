@@ -66,6 +66,27 @@ whose clock arrives nearest the mean arrival of its clock
 order of the file, because that reference is taken after the clocks, case
 analysis, drivers, loads and derates are set.
 
+The flow sources its file again at each step that has new parasitics (the
+tree, global route, the ECO and the final report), each time over the SDC
+that the step loaded (``flow/port_timing.tcl``):
+
+- the step sets ``::pst_keep_exceptions``, and the file then leaves the
+  clock groups and exceptions as loaded, so that each is defined once;
+- the SDC that a step writes leaves out the port delays' reference pins,
+  which OpenSTA cannot replace safely, so they are set only by sourcing the
+  file again;
+- the step stops unless a path is timed at one port of each group.
+
+The floorplan's SDC, which every later stage loads, is a copy of the flow
+file (``flow/scan_swap.tcl``): the scan swap rebuilds every flop, and
+OpenSTA then drops the old pins from the exceptions that name them. In run
+31 the grant crossing's two cuts lost their pins that way and became one
+false path from ``clk_scan``, which took every ``clk_scan`` path out of the
+flow's timing from placement on; sign-off then found the shift-mode hold
+and removal misses at the tester ports that the flow had never timed.
+``make port-timing-check`` stops on run 31's written SDC and passes on the
+present flow's.
+
 Port budgets
 ============
 

@@ -149,6 +149,15 @@ named by this run: source the SDC again on the routed extraction in the
 ECO, as the global-route hook does, and repair hold at these ports there
 (a few buffers and their nets, routed incrementally); not done here.
 
+Correction, from run 33's record: the reference register was not the
+cause. The SDC that this run's floorplan wrote held a false path from
+``clk_scan`` alone (the grant crossing's cuts lost their pins when the
+scan swap rebuilt the flops), so the flow timed no ``clk_scan`` path from
+placement on, and the ECO's own sourcing of the SDC, which it already did,
+found no path at these ports (``runs/33-release-run.rst``). The
+crossing's zero hold buffers in this run count for nothing for the same
+reason.
+
 Project measurements
 ====================
 

@@ -20,7 +20,7 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 20-frozen-outline-placement,368df27,place,-61.0,-1949.5,0.1,,,26680,frozen outline 666 rows (287.712 x 179.820 um core); 51.57% placed; worst path the Stokes pair stage
 19-resistance-aware-route,210acb7,route (2 iterations),0.5,,3.6,0,3811,27902,resistance-aware global route -15.9 ps after repair; detailed route stopped after 2 iterations; sign-off func setup +0.5 ps SS and hold +3.6 ps FF; shift hold -25.5 ps at ports
 21-reset-bound-trial,f728b6a,cts,-5149.8,-8110604.5,-179.7,,,,rst_n on clk_scan with 5000 ps outside delay under a one-period bound; every reset bypass path false at -5.1 ns; again at 91ccd0c the reference register's 609 ps latency entered the bound; stopped in the tree repair both times
-22-frozen-outline-pass,b5a3c3f,route (1 iteration),-8.1,-13.6,0.6,0,32287,27963,frozen outline; register arrays keep their names; rst_n removal and scan_out buffers in the flow; global route -19.7 ps after repair; sign-off by group: shift and hold met at every corner, func setup -8.1 ps at SS on 3 endpoints
+22-frozen-outline-pass,b5a3c3f,route (1 iteration),-8.1,-13.6,0.6,0,32287,27963,frozen outline; register arrays keep their names; rst_n removal and scan_out buffers in the flow; global route -19.7 ps after repair; sign-off by group: shift and hold met at every corner; func setup -8.1 ps at SS on 3 endpoints
 23-detailed-route-convergence,14e6df8,route (10 iterations; stopped in the 11th),,,,0,10,27963,run 22's global route routed on: 32287 3723 2447 69 13 then 10 violations; all 10 are M4 spacing where stacked macros abut; no database written; floorplan now leaves 1.152 um between stacked macros
 24-macro-gap-rebuild,41ebd9b,final (detailed route; ECO route out of memory),-42.1,-1569.8,-14.2,0,0,17879,1.152 um between stacked macros; detailed route converged to 0 violations in 7 iterations (2 h 44 min); whole signoff run: 23 checks pass and routing drc lvs pass but for their stale pending rows; func setup -42.1 ps SS; shift hold -14.2 ps SS at scan_in[2]; one pin 0.54 fF over its capacitance limit; insertion 444.8 ps and skew 109.8 ps on the SPEF; idle 15.75%
 25-clock-tree-trials,41ebd9b,clock tree trials on run 24 placement,,,,,,,gate copies of at most 40 sinks and no delay buffers: latest register 370.3 ps against 451.5 ps on placement parasitics but skew 140.0 ps; script-built trunks slower (459.2 and 507.7 ps); nothing taken into the flow
@@ -31,3 +31,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 30-route-once-flow,aa51d38+,final (one detailed route; swaps only after it),5.0,0.0,0.7,0,0,17962,run 24's placement; SLVT tree buffers; gate balancing in the tree and global-route hooks; global route repaired to -6.2 ps with margins; one detailed route at 14 threads 1 h 30 min to 0 violations; 7 threshold swaps after it; signoff slack and electrical pass; skew 75.9 ps insertion 431.4 ps on the SPEF
 31-release-run,9f4c1cc (synthesis to tree at b54710f),final and whole sign-off (make signoff from an empty build),5.3,0.0,-54.1,0,0,17910,release run on a clean clone at 14 threads; a first part at b54710f was stopped in global-route hold repair on a misread progress table; 3 h 30 min to the GDS and 4 h 7 min to the verdict; one detailed route 1 h 12 min 45.8 GB; 5 threshold swaps after it; SIGNOFF FAIL: shift hold from scan_in to SI (-54.1 ps SS) and removal at the reset synchroniser (-26.8 ps) against the port budget's reference register chosen at global route; three scan_in ports without a buffer; skew 57.9 ps (met) insertion 383.8 ps; idle 27.86% at SS
 32-leakage-recovery-study,9f4c1cc,study on run 30's final database (no database changed),4.2,,12.3,,,,threshold swaps of 103595 data cells where setup slack allowed (margin 10 ps): leakage 2.569 to 1.543 mW at SS (default state probabilities); fresh timing func SS setup 5.02 to 4.20 ps hold 9.30 to 12.34 ps; estimated idle share 22.3% at SS; the clock tree's SLVT buffers are half of what is left
+33-release-run,5d0dbce (ECO onward at 8c646d5),final and whole sign-off (make signoff from an empty build),-1.5,-1.5,-6.3,0,0,17978,release run on a clean clone beside the locked limits at 14 threads; the flow times clk_scan again (run 31's floorplan SDC had cut every clk_scan path) and checks its ports at each step; ECO stopped twice (RSZ-0074 in its buffering path; escaped names in its swap list) and ran at 8c646d5 with 5 threshold swaps; 4 h 8 min to the GDS and 5 h 34 min to the end of make signoff; detailed route 1 h 21 min 45.3 GB; SIGNOFF FAIL on routing lvs slack clocks: setup -1.5 ps; removal -6.3 ps and hold -3.7 ps at the tester ports; one clock pin at 60.75 ps slew; one M4 short VSS to net23462; skew 61.3 ps insertion 416.4 ps

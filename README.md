@@ -9,9 +9,9 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![units of the release run's layout](runs/images/units-31.png)
+![units of the release run's layout](runs/images/units-33.png)
 
-*Run 31's final layout, 294.6 x 184.1 um (`make units-image`): cache and
+*Run 33's final layout, 294.6 x 184.1 um (`make units-image`): cache and
 extrapolator green, Stokes estimator yellow, LMS loop cyan, write-back
 magenta, coefficient output red, control dark green, grant, tap and
 training buffer purple, packet handler blue; the outlined rectangles are
@@ -19,81 +19,86 @@ the 12 cache SRAMs (right) and the 4 training-buffer SRAMs (left). Each
 unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
-**Status: the release run is not signed off.** Run 31, `make signoff` from
-an empty build on a clean clone (commit 9f4c1cc from global route on, with
-synthesis to the tree from commit b54710f, whose files for those stages are
-the same), ends `SIGNOFF FAIL pst (not signed off): 25 passed; failed: slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record`. Sign-off fails the `shift` mode at
-the tester ports: hold from `scan_in[0]` and `scan_in[3]` to scan flops'
-`SI` (-54.1 ps at SS, 3 to 6 endpoints a corner), removal at the reset
-synchroniser from `rst_n` (-26.8 ps at SS), and three `scan_in` ports that
-reach a flop with no buffer. Every other sign-off check passes or has nothing to judge, `func`
-included (setup +5.3 ps, hold +2.6 ps at worst). The cause is in the
-flow's constraints: the port budgets count from the register nearest the
-mean clock arrival, and the written SDC that the ECO and the final report
-read keeps the register that the global-route hook chose on its
-parasitics (`u_coef.queue[4][78]`), while sign-off chooses again on the
-final SPEF (`u_lms.u_gradient.gradient[171]`, 391.7 ps at SS). The
-flow's own SDC, sourced again on the final SPEF, reads the same misses
-(-55.2 ps hold, -27.8 ps removal at SS), so the flow's last repairs
-timed these ports against a launch time that the routed tree no longer
-gives (`runs/31-release-run.rst`).
+**Status: the release run is not signed off.** Run 33, `make signoff`
+from an empty build on a clean clone (synthesis to detailed route at commit 5d0dbce, the ECO and every later step at 8c646d5, which changes only the ECO), ends
+`SIGNOFF FAIL pst (not signed off): 24 passed; failed: routing, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The misses are small: func setup -1.5 ps at SS on one endpoint
+(`u_lms.u_gradient.gradient[57]`); in shift, removal -6.3 ps at the reset
+synchroniser from `rst_n` and hold -3.7 ps at FF from `scan_in[5]` to one
+`SI`; clock slew 60.75 ps at one register's clock pin at TT (limit 60);
+and one short on M4 between `VSS` and a signal net, which the detailed
+route did not report. The port buffers, the shift hold at the other scan
+inputs and every other check pass, `lock` included.
+
+Run 33 carries the fix of run 31's failure. Run 31's flow timed no path
+from `clk_scan` after the floorplan: the scan swap rebuilds every flop,
+OpenSTA then dropped the pins of the grant crossing's two cuts, and the
+SDC written at the floorplan held a false path from `clk_scan` alone. So
+the scan inputs, `rst_n` and `scan_out` were never repaired, and sign-off
+found the shift-mode misses at those ports. The floorplan's SDC is now a
+copy of the flow constraints, each step that sources them again checks
+that its ports are timed (`flow/port_timing.tcl`, `make
+port-timing-check`), and the scan inputs have port buffers
+(`runs/33-release-run.rst`).
 
 **Run 27 stays the design of record**: the whole `signoff run --record`
 on its final database ended `SIGNOFF PASS pst: 28 passed`, setup +4.0 ps
 and hold +1.6 ps (`runs/reports/27-signoff-whole.txt`), but it was
-assembled from stages at four commits. The release run is the flow's
-first from an empty build: it reached the GDS in 3 h 30 min and the
-sign-off verdict in 4 h 7 min (4 h 28 min to the end of `make signoff`,
-views included), routed once (1 h 12 min at 14
-threads, 45.8 GB peak) and met the skew target (57.9 ps) with 383.8 ps of
-insertion, the nearest the tree has come to 350 ps. The tag `v1.0` is not
-set, since the release bars are not met. `runs/signoff.csv` holds the
-last recorded whole run, run 31's; run 27's figures are in that file at
+assembled from stages at four commits. The tag `v1.0` is not set, since
+no release run has been signed off. `runs/signoff.csv` holds the last
+recorded whole run, run 33's; run 27's figures are in that file at
 commit 3a2d4c2.
 
 ## Targets
 
-From run 31 (the release run, commit 9f4c1cc; `runs/31-release-run.rst`),
-beside run 27, the design of record:
+From run 33 (the release run; synthesis to detailed route at commit
+5d0dbce, the ECO and every later step at 8c646d5, which changes only the
+ECO; `runs/33-release-run.rst`), beside run 27, the design of record:
 
-| target | limit | run 31 | run 27 | source | status in run 31 |
+| target | limit | run 33 | run 27 | source | status in run 33 |
 |---|---|---|---|---|---|
 | grant to extrapolated matrix | 13 cycles at most | 13 | 13 | bench (`signoff` bench) | met |
 | gradient loop round trip | 9 cycles at most | 9 | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | 2,048 | bench run workload | met |
-| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +5.3 ps at SS in func; shift met (+3,913 ps) | +4.0 ps | whole `signoff run` | met |
-| hold and removal | slack 0 or more | func +2.6 ps; shift -54.1 ps hold (`scan_in` to `SI`) and -26.8 ps removal (`rst_n`) at SS | +1.6 ps | whole `signoff run` | missed in shift |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | slew and capacitance pass; `scan_in[0]`, `[3]`, `[5]` meet a flop with no buffer | every item passes | whole `signoff run` | missed at three ports |
-| detailed route, DRC, LVS | no violation | router 0 violations; `signoff` drc, lvs and routing pass | pass | whole `signoff run` | met |
-| `clk_dsp` insertion delay | 350 ps at most | 383.8 ps | 438.0 ps | `make measure-clock_tree` on the SPEF | open |
-| `clk_dsp` skew | 80 ps at most | 57.9 ps (325.9 to 383.8 ps) | 110.2 ps | as above | met |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -134.3 to -72.1 ps; buffer SRAMs -98.9 to -94.4 ps (planned -60) | met | `make measure-clock_offsets` on the SPEF | met |
-| hold buffers | 10% of cell area at most | 3.73% (667.5 of 17,909.9 um2) | 3.32% | `make measure-hold_buffers` | met |
-| idle power | 15% of full load at most, at SS | 27.86% at SS (5.963 of 21.403 mW); 13.86% at TT (3.106 of 22.419 mW) | 27.86% at SS | `make measure-power` | open |
-| SLVT share | 28% of cells at most | 7.22% (8.41% of area) | 7.36% | `make measure-slvt_share` | met |
-| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.07% | 53.99% | `make measure-utilization` | met |
+| setup, `clk_dsp` 1.125 GHz | slack 0 or more | -1.5 ps at SS in func (1 endpoint, `u_lms.u_gradient.gradient[57]`); shift met (+3,920 ps) | +4.0 ps | whole `signoff run` | missed by 1.5 ps |
+| hold and removal | slack 0 or more | func +1.9 ps; shift: removal -6.3 ps at SS (`rst_n` to the reset synchroniser, 2 endpoints), hold -3.7 ps at FF (`scan_in[5]` to one `SI`) | +1.6 ps | whole `signoff run` | missed in shift |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` | met |
+| clock slew | 60 ps at most | 60.75 ps at one register's clock pin at TT | passes | whole `signoff run` (clocks) | missed by 0.75 ps |
+| detailed route, DRC, LVS | no violation | router 0 violations; drc passes; lvs finds one short (VSS to `net23462`) | pass | whole `signoff run` | missed (one short) |
+| `clk_dsp` insertion delay | 350 ps at most | 416.4 ps | 438.0 ps | `make measure-clock_tree` on the SPEF | open |
+| `clk_dsp` skew | 80 ps at most | 61.3 ps (355.1 to 416.4 ps) | 110.2 ps | as above | met |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -131.8 to -67.9 ps; buffer SRAMs -84.9 to -68.6 ps (planned -60) | met | `make measure-clock_offsets` on the SPEF | met |
+| hold buffers | 10% of cell area at most | 4.01% (721.5 of 17,978.4 um2) | 3.32% | `make measure-hold_buffers` | met |
+| idle power | 15% of full load at most, at SS | 27.87% at SS (6.080 of 21.814 mW); 13.71% at TT (3.128 of 22.820 mW) | 27.86% at SS | `make measure-power` | open |
+| SLVT share | 28% of cells at most | 7.68% (9.02% of area) | 7.36% | `make measure-slvt_share` | met |
+| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.20% | 53.99% | `make measure-utilization` | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | `flow/config.mk` | met |
-| static IR drop | 3% a rail at most | 0.72% on VDD, 0.59% on VSS, fed at the chip's M8 crossings | 0.75% / 0.66% | whole `signoff run` | met |
-| placed cells | about 50,000 planned | 128,677 synthesized at S = 1 (136,941 placed) | 128,677 | whole `signoff run` | plan corrected, see the specification's Size |
+| static IR drop | 3% a rail at most | 0.74% on VDD, 0.68% on VSS, fed at the chip's M8 crossings | 0.75% / 0.66% | whole `signoff run` | met |
+| placed cells | about 50,000 planned | 128,677 synthesized at S = 1 (137,778 placed) | 128,677 | whole `signoff run` | plan corrected, see the specification's Size |
 | scan | 16 chains, 15 balanced within 5% | 15 chains of 800 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | met | `make scan-shift` | met |
+| wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | 5 h 34 min to the end (4 h 8 min to the GDS, 5 h 17 min to the verdict), by stage in `runs/33-release-run.rst` | -- | `build/stage_times.txt` | missed |
 
 ## Open items
 
-- Release: run 31 fails sign-off in `shift` at the tester ports (hold from
-  `scan_in` to `SI`, removal at the reset synchroniser, three `scan_in`
-  ports without a buffer). The flow's written constraints keep the port
-  budgets' reference register from global route (`u_coef.queue[4][78]`),
-  while sign-off takes the register nearest the mean arrival on the final
-  SPEF; the flow's own SDC sourced again on run 31's SPEF reads the same
-  misses (-55.2 ps hold, -27.8 ps removal at SS). The next step is to
-  source the SDC again on the routed extraction in the ECO, as the
-  global-route hook already does, and to repair hold there at these ports
-  (a few buffers and their nets, routed incrementally). Not done: it needs
-  another route and sign-off run. In run 30 the same paths carried hold
-  buffers from the tree stage and passed.
-- Clock tree (DR-09): insertion 383.8 ps in run 31 (438.0 ps in run 27,
-  the design of record; 431.4 ps in run 30), against 350 ps; skew 57.9 ps
-  in run 31, met (110.2 ps in run 27). Four kinds of tree have missed 350
+- Release: run 33 is not signed off (setup -1.5 ps, removal -6.3 ps,
+  hold -3.7 ps, one clock pin 0.75 ps over the slew limit, one M4 short).
+  Setup: global route ended at -25.6 ps (run 31: -2.9 ps) on
+  `u_lms.u_gradient.gradient[57]`, a path that the tree's and global
+  route's repairs could not close, and the ECO's threshold swaps brought
+  it to -1.5 ps. Hold and removal: global route met them with 8.8 ps at
+  the fast corner, and the routed wires took that and more. The ECO cannot
+  add a buffer or a new size on the routed database: its buffering path
+  stops with RSZ-0074, since the database holds no global routes for
+  incremental routing. The short (VSS and `net23462` on M4 at 144.207,
+  88.008 um) was not reported by the detailed route, and its cause was
+  not found. Next: an ECO that inserts delay cells by `insert_buffer` and
+  routes their nets alone (the DRT-1231 retry in `flow/eco_open_pins.tcl`
+  is written for that route and not yet exercised), a look at why the
+  gradient path closes in run 31's placement and not in run 33's, and
+  the short.
+- Clock tree (DR-09): insertion 416.4 ps in run 33 and 383.8 ps in run 31
+  (438.0 ps in run 27, the design of record; 431.4 ps in run 30), against
+  350 ps; skew 61.3 ps in run 33 and 57.9 ps in run 31, met (110.2 ps in
+  run 27). Four kinds of tree have missed 350
   ps: the flow's tree with split root gates (runs 22 to 27), trunks built
   by script (run 25), gate copies without delay buffers (run 28) and SLVT
   buffers from the start with gate balancing (runs 30 and 31). The
@@ -109,21 +114,20 @@ beside run 27, the design of record:
   those swaps together with fewer registers on the ungated tree (an RTL
   change) and tree buffers of a higher threshold; none of these is in the
   flow.
-- The release run's `lock` check read N/A, because the clean clone had no
-  locked limits beside it; `signoff lock` in the project's checkout passes
-  (the same limits file).
+- Run 33's clone stood beside the locked limits, so its `lock` check
+  compared them (passed).
 - Detailed-route memory grows with the routed share of the die, not with
-  threads or the allocator; the peak was 45.8 GB in run 31 at 14 threads on
-  a 47 GiB machine. What inside the router holds it was not found (no heap
+  threads or the allocator; the peak was 45.8 GB in run 31 and 45.3 GB in
+  run 33 at 14 threads on a 47 GiB machine. What inside the router holds it was not found (no heap
   profile was run).
-- Hold in the residual ECO is repaired below zero only (the global route
-  keeps 15 ps), because a hold buffer needs a new route, and a route that
-  keeps the other wires stopped with DRT-1231 in run 27; the cause of
-  DRT-1231 was not found.
+- The ECO repairs by threshold swaps only, which keep every wire; a
+  hold or setup miss that they leave goes to sign-off (`flow/eco.tcl`).
+  Hold by slower thresholds finds no cell, since the flow loads only the
+  LVT and SLVT views. The cause of DRT-1231 was not found.
 - The hand-off views and the integration notes' figures are run 27's
-  (`doc/integration.rst`). Run 31's views were built and read back by
-  `make handoff-check`, which passed every view; the port comparison and the insertion from
-  the ports were not rerun on them.
+  (`doc/integration.rst`). Run 33's views were built and read back by
+  `make handoff-check`, which passed every view; the port comparison and the
+  insertion from the ports were not rerun on them.
 - The Liberty models' earliest clock-to-output is 24.1 to 46.3 ps later
   than the flat block's (`make handoff-compare`, run 27), so hold from
   `coef_*` and `scan_out*` is timed flat at the top or keeps that margin.
@@ -137,8 +141,9 @@ beside run 27, the design of record:
 - The grant FIFO crossing's functional D paths are cut under `clk_scan`
   in the flow and shift constraints, with `make check-scan-crossing` as
   the proof (every end is a scan flop with `SE` at 1 in shift). On run 27
-  hold repair had put 1,038 buffers (75.67 um2) on them; runs 30 and 31
-  put none (`make measure-crossing_hold`).
+  hold repair had put 1,038 buffers (75.67 um2) on them; run 30 put none,
+  and run 33, whose flow times `clk_scan` again, put none either. Run 31's
+  zero counts for nothing, since its flow timed no `clk_scan` path.
 - Mutants: bars met (27 of 30, 17 of 20 in control, one proved equivalent).
   Survivors and their answers are in `doc/verification.rst`.
 - `signoff/pending` lists each open check with its reason.
@@ -155,7 +160,8 @@ flow, and Python 3 with NumPy and pytest. `make model` also needs rumur
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs what is left, by threshold swaps first (`flow/eco.tcl`), and routes only the nets it left without wires, none if it added no cell (`flow/eco_route.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs setup by threshold swaps only, which keep every wire, takes back any other change, reports the setup and hold misses that remain for sign-off to judge (`flow/eco.tcl`), and applies the swaps to the routed database (`flow/eco_route.tcl`); each step that sources the constraints again checks that its ports are timed (`flow/port_timing.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make port-timing-check` | outside the flow: the step check of `flow/port_timing.tcl` on the final database, which must stop on run 31's written SDC (every `clk_scan` path cut) and pass on the final SDC of the present flow |
 | `make check-scan-crossing` | the proof of the grant FIFO exception: every D pin at the end of the cut paths belongs to a scan flop with `SE` at 1 in shift (part of `make ci`) |
 | `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, a SPEF for each corner, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
 | `make handoff-check` | reads each view back with the tool that consumes it (KLayout, OpenROAD, OpenSTA) and fails on a view that does not match the plan |
