@@ -59,7 +59,7 @@ no path from ``clk_scan`` since the floorplan:
   ``runs/reports/31-6_final.sdc``). Read back, that is a false path from
   ``clk_scan`` alone.
 - So placement, the tree, global route and the ECO never timed the scan
-  inputs, ``rst_n`` (timed from ``clk_scan``) or ``scan_out``. Sessions on
+  inputs, ``rst_n`` (timed from ``clk_scan``) or ``scan_out``. Timing runs on
   run 31's final database and SPEF (scripts outside the repository) showed
   it: with the written ``6_final.sdc`` read first and the flow SDC sourced
   again, or with ``3_place.sdc`` read first, ``report_checks`` found no
