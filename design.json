@@ -85,7 +85,8 @@
       "+test=wrap",
       "+test=reset",
       "+test=entries",
-      "+test=crossing"
+      "+test=crossing",
+      "+test=small_entries"
     ]
   },
   "spec": "doc/spec.rst",

@@ -15,13 +15,41 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Clock the SRAMs early until the tree is built
 # The tree hangs the macro clock pins above the register leaves, as the
 # clock schedule in the specification gives, so the read paths gain the
-# offset. Before the tree the offset is modelled here.
+# offset. Before the tree each row's offset of the schedule table
+# (PST_CLOCK_SCHEDULE, constraints/clock_schedule.csv) is set on its pins.
 if {!([info exists ::clock_tree_built] && $::clock_tree_built)} {
-  set sram_clocks [get_pins *u_macro/clk]
-  if {[llength $sram_clocks] != 16} {
-    error "pst_flow.sdc: [llength $sram_clocks] SRAM clock pins found, not 16"
+  if {[info exists ::env(PST_CLOCK_SCHEDULE)]} {
+    set pst_schedule_file $::env(PST_CLOCK_SCHEDULE)
+  } else {
+    set pst_schedule_file [file join [file dirname [file normalize [info script]]] clock_schedule.csv]
   }
-  set_clock_latency -80 $sram_clocks
+  set pst_schedule_channel [open $pst_schedule_file]
+  set pst_schedule_header ""
+  set pst_scheduled_count 0
+  while {[gets $pst_schedule_channel pst_schedule_line] >= 0} {
+    if {[string trim $pst_schedule_line] eq "" || [string match #* $pst_schedule_line]} {
+      continue
+    }
+    set pst_schedule_fields [lmap field [split $pst_schedule_line ,] {string trim $field}]
+    if {$pst_schedule_header eq ""} {
+      set pst_schedule_header $pst_schedule_fields
+      if {[lrange $pst_schedule_header 0 1] ne {pins offset_ps}} {
+        error "pst_flow.sdc: $pst_schedule_file has the header '$pst_schedule_line'"
+      }
+      continue
+    }
+    lassign $pst_schedule_fields pst_schedule_pattern pst_schedule_offset
+    set sram_clocks [get_pins -quiet $pst_schedule_pattern]
+    if {![string is double -strict $pst_schedule_offset] || [llength $sram_clocks] == 0} {
+      error "pst_flow.sdc: $pst_schedule_file row '$pst_schedule_line' has no offset or matches no pin"
+    }
+    set_clock_latency $pst_schedule_offset $sram_clocks
+    incr pst_scheduled_count [llength $sram_clocks]
+  }
+  close $pst_schedule_channel
+  if {$pst_scheduled_count != 16} {
+    error "pst_flow.sdc: the schedule sets $pst_scheduled_count SRAM clock pins, not 16"
+  }
 }
 
 # Exceptions once only
@@ -71,7 +99,11 @@ set_input_delay {*}$outside -min 0 [get_ports slot_*]
 # South scan
 set outside [at_mean_arrival clk_scan]
 set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+# The tester inputs' hold is repaired 20 ps beyond the shift constraints:
+# release run 33's detailed route took up to 15 ps of hold from these paths
+# against global route, more than the hold repair's margin left them.
+set pst_tester_hold_allowance 20
+set_input_delay {*}$outside -min -$pst_tester_hold_allowance [get_ports {scan_en scan_in*}]
 set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # Cut scan_en to scan_out, because scan_en only holds scan_out at 0 in functional mode and stays at 1 through a shift
@@ -109,6 +141,8 @@ if {$pst_new_exceptions} {
 # that repair meets its removal check at the reset synchronisers.
 set outside [at_mean_arrival clk_scan]
 set_input_delay {*}$outside 0 [get_ports rst_n]
+# Removal at the reset synchronisers is repaired with the tester inputs' allowance
+set_input_delay {*}$outside -min -$pst_tester_hold_allowance [get_ports rst_n]
 # Bound rst_n like a crossing until the tree is built, because it is
 # asynchronous and is released through a synchroniser in each domain. After
 # the tree the reference register's latency would count into the bound and

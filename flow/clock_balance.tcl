@@ -36,12 +36,27 @@ proc pst_clock_load_arrival {inst} {
   return $latest
 }
 
+# Largest slew at the inputs of a buffer's loads (ps), the slowest corner's
+proc pst_clock_load_slew {inst} {
+  set largest 0.0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    set largest [expr {max($largest, [get_property [get_pins $pin] slew_max])}]
+  }
+  return $largest
+}
+
 # Downsize the tree builder's delay buffers
 # The builder balances the ungated registers against the gated branches with
 # chains of BUFx24 cells. On run 24 its 40 delay buffers drew 0.87 mW of the
 # 3.63 mW idle power, since they toggle every cycle. Each takes, in chain
 # order, the smallest cell that keeps the clock arrival at the outputs of its
-# loads within PST_CLOCK_DELAY_TOLERANCE, so the tree keeps its timing.
+# loads within PST_CLOCK_DELAY_TOLERANCE, so the tree keeps its timing, and
+# the slew at its loads within PST_CLOCK_DELAY_SLEW: in release run 33 a
+# register behind the chain read 60.75 ps of clock slew at sign-off.
 proc pst_clock_downsize_delay_buffers {} {
   set block [ord::get_db_block]
   set delay_buffers {}
@@ -61,6 +76,9 @@ proc pst_clock_downsize_delay_buffers {} {
     foreach cell [concat $::env(PST_CLOCK_DELAY_CELLS) $original] {
       replace_cell $name $cell
       pst_clock_estimate_cell $name
+      if {$cell ne $original && [pst_clock_load_slew $inst] > $::env(PST_CLOCK_DELAY_SLEW)} {
+        continue
+      }
       set error [expr {abs([pst_clock_load_arrival $inst] - $target)}]
       if {$error <= $::env(PST_CLOCK_DELAY_TOLERANCE)} {
         set best $cell

@@ -12,6 +12,8 @@ export VERILOG_FILES    = $(sort $(wildcard $(PST_ROOT)/rtl/*.sv))
 export SDC_FILE         = $(PST_ROOT)/constraints/pst_flow.sdc
 # The flow unsets SDC_FILE after synthesis; later hooks read this name.
 export PST_SDC_FILE     = $(SDC_FILE)
+# The scheduled SRAM clock offsets, which the flow constraints set before the tree
+export PST_CLOCK_SCHEDULE = $(PST_ROOT)/constraints/clock_schedule.csv
 
 # Macros
 export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
@@ -119,6 +121,9 @@ export PST_CLOCK_DELAY_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL \
                                BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_SL \
                                BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL
 export PST_CLOCK_DELAY_TOLERANCE = 2
+# and that keeps the slew at their loads within this many ps at the slow
+# corner on placement parasitics (sign-off's clock slew limit is 60 ps)
+export PST_CLOCK_DELAY_SLEW = 45
 # Gate balancing (flow/clock_balance.tcl), on placement parasitics after the
 # tree and on global-route parasitics before route repair. Gates whose latest
 # register lies within PST_CLOCK_PULL ps of the latest of all try these

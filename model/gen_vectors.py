@@ -858,6 +858,54 @@ def power_up_release():
     return tenths
 
 
+def run_small_entries():
+    """Entries shorter than unit length leave normalized, at a grant and in a burst.
+
+    The hand-off sheet's Jones cache renormalizes every extrapolated entry,
+    and type 0 and type 1 are unitary. Source 200 holds a = 0.3, source 100
+    a = 0.1, source 300 a single LSB and source 400 zero (the identity
+    comes out); source 100's burst sends the reference of the reset SEED,
+    TAPS and AMP through the identity channel.
+    """
+    build = Builder("small_entries", 24)
+    scenario = build.scenario
+    zero = (0, 0)
+    cycle = 60
+    cycle = build.write_entry(cycle, 200, u=d_word(((4915, 0), zero)))
+    cycle = build.write_entry(cycle, 300, u=d_word((zero, (0, -1))))
+    cycle = build.write_entry(cycle, 400, u=d_word((zero, zero)))
+    for source in (200, 300, 400):
+        build.empty_slot(cycle + 20, source, 0x0000_1000)
+        cycle += 60
+    cycle = build.configure(cycle, PREAMBLE=16, PASSES=1)
+    cycle = build.write_entry(cycle, 100, u=d_word(((1638, 0), zero)))
+    e0 = cycle + 40
+    build.grant(e0, 100, 0x0000_1000)
+    build.slot_start(e0 + 12)
+    start = e0 + 12 + 40
+    build.burst(start, [[1, 0], [0, 1]], bind=100, noise=0.0)
+    scenario.end_cycle = start + 16 + L_START + 128 + 400
+    return build
+
+
+def check_small_entries(model, transfers):
+    """Refuse vectors in which a type 0 or type 1 matrix is not unitary."""
+    grants = [t for t in transfers[0] if t.source in (100, 200, 300, 400)]
+    if sorted(t.source for t in grants) != [100, 200, 300, 400]:
+        raise ValueError(f"small_entries: type 0 for {[t.source for t in grants]}")
+    for transfer in grants:
+        terms = coef.unpack_terms(transfer.data)
+        length = sum(term * term for term in terms[0:2] + terms[4:6]) / 2.0 ** 24
+        if abs(length - 1) > 4.0 / 2 ** 12 or terms[0] != terms[6]:
+            raise ValueError(f"small_entries: type 0 of {transfer.source} has length {length:.4f}: {terms}")
+    if [t.source for t in transfers[1]] != [100]:
+        raise ValueError(f"small_entries: type 1 for {[t.source for t in transfers[1]]}")
+    (a_real, a_imag), (b_real, b_imag) = coef.split_unitary(model.bursts[0].w0)
+    length = (a_real ** 2 + a_imag ** 2 + b_real ** 2 + b_imag ** 2) / 2.0 ** 28
+    if abs(length - 1) > 3.0 / 2 ** 14:
+        raise ValueError(f"small_entries: w0 has length {length:.5f}")
+
+
 def run_entries():
     build = Builder("entries", 20)
     build.scenario = Scenario("entries", power_up_release())
@@ -977,6 +1025,7 @@ RUNS = {
     "reset": run_reset,
     "entries": run_entries,
     "crossing": run_crossing,
+    "small_entries": run_small_entries,
 }
 
 
@@ -1017,6 +1066,8 @@ def generate(name, symbols_per_cycle=1):
     scenario = build.scenario
     model = TopModel(symbols_per_cycle)
     transfers = model.run(scenario)
+    if name == "small_entries":
+        check_small_entries(model, transfers)
     bound = [burst.source if burst.bound else None for burst in model.bursts]
     if bound != scenario.binding:
         raise ValueError(f"{name}: bursts bind to {bound}, the plan says {scenario.binding}")

@@ -213,6 +213,27 @@ module pst_extrap (
     g6_raw <= raw;
   end
 
+  // G6: prescale, the common left shift that brings the largest part
+  // magnitude into [2^13, 2^14), so that the norm of the shifted parts is
+  // 0.25 or more; it runs beside the squares and acts in G7.
+  logic [13:0] magnitude_or;
+  logic [3:0] prescale;
+  logic parts_zero;
+
+  always_comb begin
+    magnitude_or = '0;
+    for (int k = 0; k < 4; k++) begin
+      magnitude_or = magnitude_or | 14'(g6_raw[k][14] ? -g6_raw[k] : g6_raw[k]);
+    end
+    parts_zero = magnitude_or == 14'd0;
+    prescale = 4'd0;
+    for (int i = 0; i < 14; i++) begin
+      if (magnitude_or[i]) begin
+        prescale = 4'(13 - i);
+      end
+    end
+  end
+
   for (genvar k = 0; k < 4; k++) begin : g_square
     pst_extrap_multiplier #(
       .MULTIPLIER_WIDTH   (16),
@@ -237,11 +258,17 @@ module pst_extrap (
     );
   end
 
-  // G7: norm, clamp and octave
+  // G7: norm, prescale and octave
+  localparam logic [29:11] IDENTITY_NORM = 19'((30'(PART_LIMIT) * 30'(PART_LIMIT)) >> 11);
+
   logic [29:0] g7_square_rows [4];
   logic signed [14:0] g7_raw [0:3];
+  logic [3:0] g7_prescale;
+  logic g7_zero;
   logic [29:0] norm_sum;
   logic [29:0] norm_carry;
+  logic [29:0] norm_exact;
+  logic [29:0] norm_scaled;
   logic [29:11] norm;
   logic [3:0] lead;
   logic shift;
@@ -249,6 +276,8 @@ module pst_extrap (
   always_ff @(posedge clk) begin
     g7_square_rows <= '{square_sum[0], square_carry[0], square_sum[1], square_carry[1]};
     g7_raw <= g6_raw;
+    g7_prescale <= prescale;
+    g7_zero <= parts_zero;
   end
 
   pst_extrap_compress #(
@@ -260,10 +289,14 @@ module pst_extrap (
     .carry (norm_carry)
   );
 
-  // Drop the bits below 2^-17, they never reach the mantissa.
-  assign norm = 19'((norm_sum + norm_carry) >> 11);
+  // The norm of the prescaled parts is the exact norm times 4^p, below 2^30.
+  // A zero entry takes the norm of the identity. Drop the bits below 2^-17,
+  // they never reach the mantissa.
+  assign norm_exact = norm_sum + norm_carry;
+  assign norm_scaled = norm_exact << {g7_prescale, 1'b0};
+  assign norm = g7_zero ? IDENTITY_NORM : norm_scaled[29:11];
 
-  // leading one of n at 2^29 down to 2^26
+  // leading one of n at 2^29 down to 2^26, where the prescale puts it
   assign lead[3] = norm[29];
   assign lead[2] = !norm[29] && norm[28];
   assign lead[1] = norm[29:28] == 2'b00 && norm[27];
@@ -285,12 +318,17 @@ module pst_extrap (
     g8_lead <= lead;
     g8_norm <= norm[28:11];
     g8_shift <= shift;
-    g8_raw <= g7_raw;
+    for (int k = 0; k < 4; k++) begin
+      if (g7_zero) begin
+        g8_raw[k] <= (k == 0) ? PART_LIMIT : 15'sd0;
+      end else begin
+        g8_raw[k] <= g7_raw[k] <<< g7_prescale;
+      end
+    end
   end
 
   // Select the octave bit, the six bits after the leading one of M and the
-  // bits below them in one step. A clamped n selects nothing, which is the
-  // index and remainder of M = 2^28.
+  // bits below them in one step.
   assign seed_index = ({7{g8_lead[3]}} & {1'b1, g8_norm[28:23]})
                     | ({7{g8_lead[2]}} & {1'b0, g8_norm[27:22]})
                     | ({7{g8_lead[1]}} & {1'b1, g8_norm[26:21]})

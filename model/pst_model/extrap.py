@@ -15,6 +15,8 @@ SEED_Y_BITS = 9
 SEED_SQUARE_SHIFT = 2 * SEED_Y_BITS - 11
 
 # normalization constants
+TOP_PART_BIT = 13
+IDENTITY_RAW = [PART_LIMIT, 0, 0, 0]
 N_FLOOR = 1 << 26
 N_ONE = 1 << 28
 CORRECTION_BITS = 11
@@ -111,13 +113,25 @@ def norm_square(parts):
     return (high << 16) + (cross << 9) + low
 
 
+def prescale(parts):
+    """Return (parts << p, p), p the common shift that brings the largest
+    magnitude into [2^13, 2^14), so that n is 0.25 or more; a zero entry
+    becomes the identity of an invalid entry."""
+    largest = max(abs(part) for part in parts)
+    if largest == 0:
+        return list(IDENTITY_RAW), 0
+    prescale_shift = TOP_PART_BIT + 1 - largest.bit_length()
+    return [part << prescale_shift for part in parts], prescale_shift
+
+
 def normalize_terms(n):
-    """Return (shift k, mantissa, Y, correction) for a norm n.
+    """Return (shift k, mantissa, Y, correction) for a norm n in [2^26, 2^30).
 
     The correction is 2^16 (1 - m y0^2) - 1, from the interval's check value
     and the product of the bits of m below the index with y0^2.
     """
-    n = max(n, N_FLOOR)
+    if not N_FLOOR <= n < 4 * N_ONE:
+        raise ValueError(f"norm {n} outside [2^26, 2^30)")
     shift = 1 if n < N_ONE else 0
     mantissa = n << (2 * shift)
     m = mantissa >> 13
@@ -129,6 +143,7 @@ def normalize_terms(n):
 
 def normalize(parts):
     """Scale the four saturated parts by 1/sqrt(n), Q1.14 in and out."""
+    parts, _ = prescale(parts)
     shift, _, y, correction = normalize_terms(norm_square(parts))
     result = []
     for part in parts:

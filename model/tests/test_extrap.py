@@ -8,7 +8,7 @@ from pst_model.cache import Cache
 from pst_model.extrap import (
     AGE_LIMIT, CORRECTION_BITS, IDENTITY_U, ROUNDING_NEGATIVE, ROUNDING_POSITIVE, SEED_Y_BITS,
     drift_delta, extrapolate, invalid_context, norm_square, normalize,
-    normalize_terms, pack_matrix, reduce_age, rsqrt_table, unpack_matrix,
+    normalize_terms, pack_matrix, prescale, reduce_age, rsqrt_table, unpack_matrix,
 )
 
 LSB14 = 1.0 / (1 << 14)
@@ -17,7 +17,7 @@ UNITS_PER_SECOND = 1e9 / 819.2
 
 
 def exact_normalized(parts):
-    norm = math.sqrt(max(sum(p * p for p in parts), 1 << 26))
+    norm = math.sqrt(sum(p * p for p in parts))
     return [p * (1 << 14) / norm for p in parts]
 
 
@@ -106,13 +106,14 @@ def test_error_single_part_exhaustive():
 
 
 def test_error_dense_random():
+    # every norm, down to parts of one LSB
     generator = random.Random(7)
     worst = 0.0
     count = 0
     while count < 100000:
-        scale = generator.choice((1 << 14, 1 << 13, 1 << 12))
+        scale = 1 << generator.choice((14, 13, 12, 10, 7, 4, 1))
         parts = [generator.randint(-scale + 1, scale - 1) for _ in range(4)]
-        if sum(p * p for p in parts) < 1 << 26:
+        if not any(parts):
             continue
         worst = max(worst, worst_error(parts))
         count += 1
@@ -121,11 +122,35 @@ def test_error_dense_random():
     assert worst <= max(-bound_low, bound_high) < LSB12_IN_LSB14
 
 
-def test_small_norm_is_clamped():
-    parts = [2000, -1000, 500, 0]
-    assert norm_square(parts) < 1 << 26
-    assert worst_error(parts) < LSB12_IN_LSB14
-    assert all(abs(o) < abs(2 * p) + 4 for o, p in zip(normalize(parts), parts))
+def test_small_norm_is_normalized():
+    # n below 0.25, down to a single LSB, leaves at unit length
+    _, _, bound_low, bound_high = output_error_bounds()
+    bound = max(-bound_low, bound_high)
+    cases = [[2000, -1000, 500, 0], [4915, 0, 0, 0], [1638, 0, 0, 0], [1, 0, 0, 0],
+             [0, 0, 0, -1], [-1, 1, -1, 1], [8191, 8191, 8191, 8191],
+             [-8192, -8192, -8192, -8192], [-4096, 0, 0, 0], [0, 4095, -4096, 0]]
+    for value in range(1, 8192):
+        cases += [[value, 0, 0, 0], [0, -value, 0, 0], [value, -value, value // 3, 0]]
+    for parts in cases:
+        assert worst_error(parts) <= bound, parts
+        out = normalize(parts)
+        length = sum(o * o for o in out) / 2.0 ** 28
+        assert abs(length - 1) < 4 * bound / (1 << 14), parts
+
+
+def test_prescale():
+    for parts in ([1, 0, 0, 0], [-1, 0, 0, 0], [0, 8191, 0, -8192], [-16383, 3, 0, 0],
+                  [100, -200, 300, -400], [-8192, -8192, -8192, -8192]):
+        scaled, shift = prescale(parts)
+        assert scaled == [p << shift for p in parts]
+        assert 1 << 13 <= max(abs(p) for p in scaled) < 1 << 14
+        assert 1 << 26 <= norm_square(scaled) < 1 << 30
+    assert prescale([0, 0, 0, 0]) == ([16383, 0, 0, 0], 0)
+
+
+def test_zero_entry_is_identity():
+    assert normalize([0, 0, 0, 0]) == [16384, 0, 0, 0]
+    assert normalize([0, 0, 0, 0]) == normalize([16383, 0, 0, 0])
 
 
 def test_norm_square_exact():

@@ -47,6 +47,18 @@ def extrap_vectors(generator):
         negated = pack_matrix([-((u >> (16 * k)) & 0xFFFF) for k in range(4)])
         records.append(extrap_record(negated, 0, 0, 0, True, False, 0))
 
+    # n below 0.25 down to one LSB, and zero: each part alone with either
+    # sign, then random small entries
+    for value in range(8192):
+        for k in range(4):
+            parts = [0, 0, 0, 0]
+            parts[k] = value if k % 2 == 0 else -value
+            records.append(extrap_record(pack_matrix(parts), 0, 0, 0, True, False, 0))
+    for _ in range(20000):
+        bits = generator.randint(1, 13)
+        u = pack_matrix([generator.randint(-(1 << bits) + 1, (1 << bits) - 1) for _ in range(4)])
+        records.append(extrap_record(u, 0, 0, 0, True, False, 0))
+
     # ages around the reduction and saturation limits
     for age in (0, 1, 65535, 65536, 65537, 131071, 131072, AGE_LIMIT - 1, AGE_LIMIT,
                 AGE_LIMIT + 1, MASK24, 1 << 23):
