@@ -179,7 +179,8 @@ every data port       clk_scan  5,000      0          half the test clock period
 ===================== ========= ========== ========== ====================================================
 
 Every data pin is registered at its edge with no logic in front of the
-register. Drive the clock pins from a ``BUFx4`` and the other pins from a
+register, apart from the clock gate enable and the wake at the tap (*pst
+interface*, Ports). Drive the clock pins from a ``BUFx4`` and the other pins from a
 ``BUFx2`` or stronger; each output drives up to 10 fF.
 
 Timing model against the flat block

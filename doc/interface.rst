@@ -20,7 +20,12 @@ Ports
 =====
 
 Every port is timed on the clock in its row. All data ports are registered
-at their edge of the macro, with no logic in front of the register.
+at their edge of the macro, with no logic in front of the register, with two
+exceptions at the tap: ``tap_valid`` is also the enable of the clock gate of
+the ``tap_data``, ``tap_type`` and ``tap_burst_start`` registers, and the
+wake ``tap_valid & (tap_burst_start | tap_type == 1)`` runs from these three
+pins through gates to the clock-gate enable registers of the training
+buffer and the Stokes estimator.
 
 ===================== ===== ========= =============================================================
 port                  dir   clock     description
@@ -60,6 +65,7 @@ captured by the slot port register at ``clk_slot`` edge C0 and written into
 the grant FIFO at the next ``clk_slot`` edge C1. Its E0 is the first
 ``clk_dsp`` edge at which the FIFO presents it. When no ``clk_slot`` edge
 comes closer than 0.1 period to a ``clk_dsp`` edge, E0 is the second
+``clk_dsp`` edge after C1. Otherwise E0 is the second or the third
 ``clk_dsp`` edge after C1. Every window in this document is counted in
 ``clk_dsp`` cycles between such edges.
 
@@ -123,7 +129,8 @@ A Q1.14 value becomes a Q1.12 term by an arithmetic shift right by two
 0 extrapolated   once for every grant          the granted source
 1 coarse         once a burst, after the       the source of the burst's slot, or the
                  Stokes correction             last bound source (see `Slots and bursts`_)
-2 refined        once a burst, after the loop  as for type 1
+2 refined        once a burst in which the     as for type 1
+                 loop finished a block
 3 packet reply   once for every packet that    ``entry`` of the packet
                  is not dropped
 ================ ============================= ======================================
@@ -160,7 +167,8 @@ that source's entry. A burst that finds no current slot, an anonymous slot
 or a slot already used is processed as usual with the invalid-entry context
 and sent east with ``coef_source`` of the last bound slot (0 after reset). It
 increments ``UNBOUND`` and writes nothing back. A slot whose burst has not
-begun by the next ``slot_start`` retires with no write-back.
+begun by the next ``slot_start`` retires with no write-back. A burst whose
+loop finishes no block sends no type 2 and writes nothing back.
 
 Packets
 =======
@@ -341,13 +349,16 @@ packet                     from the packet's cycle P to P + 48, for cache and re
                            access alike
 burst context read         from the start beat's cycle R to R + 225, for a burst bound to
                            a slot
-write-back                 from the loop's last cycle F to F + 225. Type 2 is loaded two
-                           cycles after F when the port is free. For a cut burst, F is
-                           the start beat's cycle of the burst that cuts it.
+write-back                 from the loop's last cycle F to F + 225. Type 2 is loaded at
+                           edge F + 1, so ``coef_valid`` shows it in cycle F + 2, when the
+                           port is free. For a cut burst, F is the start beat's cycle of
+                           the burst that cuts it.
 scrub                      from the E0 of the quarter event to 700 cycles after it, for
-                           every entry, while bursts are not started back to back. Bursts
-                           cut every few cycles, each with its own context read, can hold
-                           the scrub longer, and no bound is given for them.
+                           every entry, with burst start beats at any spacing (one every
+                           cycle included), while packet writes to the cache are at least
+                           8 cycles apart. Packet writes closer together, down to the
+                           packet handler's one every 5 cycles, can hold the scrub up to
+                           926 cycles.
 ========================== ================================================================
 
 Inside these windows the cache orders requests by the cycle in which it
@@ -541,7 +552,7 @@ Tap, slots and bursts
 
 A burst start while the previous burst is still running cuts it. The new
 preamble owns the training buffer, and the old burst's loop reads it for the
-last time in the cycle before the start beat's cycle. Updates of blocks
+last time in the start beat's cycle. Updates of blocks
 whose last symbol was already read still land, and the partial block is
 dropped. The outcome depends on how far the old burst had come. E is the
 cycle of the beat that ended its preamble.

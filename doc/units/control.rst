@@ -24,7 +24,10 @@ The port registers load ``tap_data``, ``tap_type`` and ``tap_burst_start``
 only when ``tap_valid`` is 1, so synthesis gives them a leaf clock gate.
 ``tap_valid`` and the domain reset are registered every cycle, and a beat
 captured while ``rst`` was 1 is dropped. No logic sits in front of a port
-register.
+register, but ``tap_valid`` also enables the port registers' clock gate, and
+the wake ``tap_valid & (tap_burst_start | tap_type == 1)`` goes from the pins
+through gates to ``tbuf_enable`` and ``stokes_enable`` (*pst
+interface*, Ports).
 
 A registered beat is classified in its own cycle, and the results go
 straight to the buffer, the Stokes sums, the packet handler and the

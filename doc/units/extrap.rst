@@ -75,7 +75,7 @@ has 128 entries. Entry ``i = 64 o + j`` covers ``m`` in ``[lo, hi) =
 column      bits    value
 =========== ======= ===========================================================
 ``Y``       9       ``round(2^10 / (sqrt(lo) + sqrt(hi)))``, ``y0 = Y / 2^9``
-``S``       11      ``round(Y^2 / 2^7)``, ``y0^2`` in units of 2^-11
+``S``       11      ``floor((Y^2 + 2^6) / 2^7)``, ``y0^2`` in units of 2^-11
 ``K``       10      ``2^16 - 1 - floor(lo * Y^2 / 2^17)`` with ``lo`` in units
                     of 2^-15 and ``Y^2`` in units of 2^-18
 =========== ======= ===========================================================
