@@ -131,11 +131,15 @@ def test_small_norm_is_normalized():
              [-8192, -8192, -8192, -8192], [-4096, 0, 0, 0], [0, 4095, -4096, 0]]
     for value in range(1, 8192):
         cases += [[value, 0, 0, 0], [0, -value, 0, 0], [value, -value, value // 3, 0]]
+    worst = 0.0
     for parts in cases:
-        assert worst_error(parts) <= bound, parts
+        error = worst_error(parts)
+        assert error <= bound, parts
+        worst = max(worst, error)
         out = normalize(parts)
         length = sum(o * o for o in out) / 2.0 ** 28
         assert abs(length - 1) < 4 * bound / (1 << 14), parts
+    print(f"small norm worst {worst:.3f} LSB14 over {len(cases)} entries")
 
 
 def test_prescale():
