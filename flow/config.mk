@@ -40,6 +40,14 @@ export PST_CLOCK_GATE_MIN_FLOPS = 8
 # Delay target for ABC (ps): the period less clock-to-output, setup and
 # uncertainty, and about 100 ps for wires and placement buffers
 export PST_ABC_DELAY    = 580
+# One restructuring round after the first mapping: on the mended extrapolator
+# the best delay of ABC's mapper went 21, 18, 19, 20, 23, 24 units over the
+# first mapping and five rounds, with no area gained after the first round,
+# and every path is relaxed to the last. With one round ABC's final delay was
+# 578.7 ps (five rounds: 758.3 ps) and the netlist's worst register path
+# outside the SRAM reads had 240.6 ps of slack in OpenSTA without wires
+# (five rounds: 43.1 ps).
+export PST_ABC_ROUNDS   = 1
 
 # Floorplan
 # The stock sizing below only opens the database; flow/floorplan.tcl

@@ -55,11 +55,14 @@ setundef -zero
 # Map for delay against the logic budget
 # ABC's area recovery otherwise relaxes every path to the slowest one in
 # the design, so each mapping round is given the budget as a constraint.
+# Where the budget cannot be met, every path is relaxed to the best delay
+# that the round reaches, so the rounds (PST_ABC_ROUNDS) set the timing of
+# the whole netlist.
 set abc_delay $::env(PST_ABC_DELAY)
 set abc_script $::env(OBJECTS_DIR)/abc_delay.script
 set script [open $abc_script w]
 puts $script "&get -n\n&st\n&dch\n&nf -D $abc_delay"
-for {set round 0} {$round < 5} {incr round} {
+for {set round 0} {$round < $::env(PST_ABC_ROUNDS)} {incr round} {
   puts $script "&st\n&syn2\n&if -g -K 6\n&synch2\n&nf -D $abc_delay"
 }
 puts $script "&put\nbuffer -c\ntopo\nstime -c\nupsize -c -D $abc_delay\ndnsize -c -D $abc_delay\nstime -c"

@@ -24,6 +24,9 @@ module pst_extrap (
 );
 
   localparam logic signed [14:0] PART_LIMIT = 15'sd16383;
+  // a zero entry's parts: the identity at half length, whose norm 2^26 is
+  // what a zero norm selects in G8
+  localparam logic signed [14:0] HALF_IDENTITY = 15'sd8192;
 
   // tags of stages G3 to G11
   logic valid_at [3:11];
@@ -215,8 +218,7 @@ module pst_extrap (
 
   // G6: prescale, the common left shift that brings the largest part
   // magnitude into [2^13, 2^14), so that the norm of the shifted parts is
-  // 0.25 or more. It runs beside the squares and shifts their rows, and
-  // the parts follow in G7.
+  // 0.25 or more; it runs beside the squares and acts in G7.
   logic [13:0] magnitude_or;
   logic [3:0] prescale;
   logic parts_zero;
@@ -259,35 +261,22 @@ module pst_extrap (
     );
   end
 
-  // G6: the rows of the squares, shifted left by twice the prescale
-  // Shifting every row by 2p modulo 2^30 shifts their sum, which is the
-  // exact norm times 4^p and stays below 2^30, so G7 keeps its depth. A zero
-  // entry takes the rows of the identity's norm.
-  localparam logic [29:0] IDENTITY_NORM = 30'(PART_LIMIT) * 30'(PART_LIMIT);
+  // G7: norm, prescale and octave
 
-  logic [29:0] scaled_rows [4];
-
-  always_comb begin
-    scaled_rows = '{square_sum[0] << {prescale, 1'b0}, square_carry[0] << {prescale, 1'b0},
-                    square_sum[1] << {prescale, 1'b0}, square_carry[1] << {prescale, 1'b0}};
-    if (parts_zero) begin
-      scaled_rows = '{IDENTITY_NORM, 30'd0, 30'd0, 30'd0};
-    end
-  end
-
-  // G7: norm and octave
   logic [29:0] g7_square_rows [4];
   logic signed [14:0] g7_raw [0:3];
   logic [3:0] g7_prescale;
   logic g7_zero;
   logic [29:0] norm_sum;
   logic [29:0] norm_carry;
+  logic [29:0] norm_exact;
+  logic [29:0] norm_scaled;
   logic [29:11] norm;
   logic [3:0] lead;
   logic shift;
 
   always_ff @(posedge clk) begin
-    g7_square_rows <= scaled_rows;
+    g7_square_rows <= '{square_sum[0], square_carry[0], square_sum[1], square_carry[1]};
     g7_raw <= g6_raw;
     g7_prescale <= prescale;
     g7_zero <= parts_zero;
@@ -302,8 +291,13 @@ module pst_extrap (
     .carry (norm_carry)
   );
 
-  // Drop the bits below 2^-17, they never reach the mantissa.
-  assign norm = 19'((norm_sum + norm_carry) >> 11);
+  // The norm of the prescaled parts is the exact norm times 4^p, below 2^30.
+  // Drop the bits below 2^-17, they never reach the mantissa. A zero entry
+  // has a zero norm, which selects the seed of 2^26 with the octave shift,
+  // the norm of the half-length identity that G8 takes for it.
+  assign norm_exact = norm_sum + norm_carry;
+  assign norm_scaled = norm_exact << {g7_prescale, 1'b0};
+  assign norm = norm_scaled[29:11];
 
   // leading one of n at 2^29 down to 2^26, where the prescale puts it
   assign lead[3] = norm[29];
@@ -329,7 +323,7 @@ module pst_extrap (
     g8_shift <= shift;
     for (int k = 0; k < 4; k++) begin
       if (g7_zero) begin
-        g8_raw[k] <= (k == 0) ? PART_LIMIT : 15'sd0;
+        g8_raw[k] <= (k == 0) ? HALF_IDENTITY : 15'sd0;
       end else begin
         g8_raw[k] <= g7_raw[k] <<< g7_prescale;
       end

@@ -26,9 +26,9 @@ G4    carry, shift by four times the upper two drift scale bits
 G5    rest of the shift, ``U + D * age`` with the range test of the
       delta beside it, saturation (``u_raw``)
 G6    rows of the four squares, two 4-to-2 reductions; beside them the
-      prescale ``p`` and the zero test; the four rows shifted left by ``2p``
-G7    4-to-2 reduction, carry, leading one of ``n`` (octave); parts shifted
-      left by ``p``
+      prescale ``p`` and the zero test
+G7    4-to-2 reduction, carry, shift left by ``2p``, leading one of ``n``
+      (octave); parts shifted left by ``p``
 G8    field selection, seed table, rows of the Newton correction and of
       ``a * y0``
 G9    carries of the correction and of ``a * y0``
@@ -59,8 +59,8 @@ drift                      ``delta = floor(D * m * 2^e / 2^s)``, ``s`` the
 prescale                   ``p`` = 14 minus the bit length of the largest part
                            magnitude, so that the parts ``r = u_raw * 2^p``
                            have their largest magnitude in [2^13, 2^14); an
-                           all-zero ``u_raw`` is replaced by the identity
-                           ``r = (16383, 0, 0, 0)``
+                           all-zero ``u_raw`` is replaced by the identity at
+                           half length, ``r = (8192, 0, 0, 0)``
 ``n``                      sum of the four squared parts of ``r``, exact,
                            units 2^-28, in [2^26, 2^30), that is 0.25 to 4
 octave                     ``k = 1`` and ``M = 4 n`` for ``n < 2^28``, else
@@ -75,9 +75,10 @@ is below 4 and a delta beyond 2^17 saturates the sum in any case. G5
 therefore adds only the low 18 bits of the delta and tests the upper bits
 beside the add. A common power of two leaves the direction of ``u_raw``
 unchanged, so the prescale changes the result only by rounding. G6 forms the
-squares of the unscaled parts and shifts their four carry-save rows left by
-``2p``. Modulo 2^30 that shifts their sum, and the sum, the norm of ``r``,
-is below 2^30, so G7 adds the rows as before.
+squares of the unscaled parts, and G7 shifts their exact sum left by ``2p``,
+which is the norm of ``r``. A zero entry keeps its zero norm, which selects
+no leading one and so the seed and octave of ``n = 2^26``, the norm of the
+half-length identity that G7 passes to G8 in its place.
 
 The seed table (``pst_rsqrt_seed``, written by ``model/gen_rsqrt_table.py``)
 has 128 entries. Entry ``i = 64 o + j`` covers ``m`` in ``[lo, hi) =
@@ -122,7 +123,7 @@ For every ``u_raw`` that is not zero, each output part is within 1.23 Q1.14
 LSB of ``2^14 a / |u_raw|``, with ``a`` the part of ``u_raw``, that is under
 0.31 Q1.12 LSB (the requirement is one Q1.12 LSB), since the prescaled norm
 lies in [0.25, 4) where the bound below holds. A zero ``u_raw`` comes out as
-the identity, exactly 16384 in the first part.
+the identity, exactly 16384 in the first part, as an invalid entry does.
 The magnitude of a result part never exceeds 16385, so no saturation is
 needed before ``pst_coef``. The shift to Q1.12 at the east port adds its own
 truncation.

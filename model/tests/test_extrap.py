@@ -149,7 +149,7 @@ def test_prescale():
         assert scaled == [p << shift for p in parts]
         assert 1 << 13 <= max(abs(p) for p in scaled) < 1 << 14
         assert 1 << 26 <= norm_square(scaled) < 1 << 30
-    assert prescale([0, 0, 0, 0]) == ([16383, 0, 0, 0], 0)
+    assert prescale([0, 0, 0, 0]) == ([8192, 0, 0, 0], 0)
 
 
 def test_zero_entry_is_identity():
