@@ -336,15 +336,17 @@ than the workload (3.085 mW), because leakage depends on the cells' states.
 Scheduled offsets
 =================
 
-The SRAM clock pins are clocked early to give their read paths time. The
-table gives the setup slack of each served path at SS, as built, and with
-the SRAM clock pins moved to the mean register arrival
-(``make measure-clock_offsets``, run 27 with its SPEF, the flow SDC with its
-derates). The slack figures are estimates, because the SRAM read times come
-from the typical SRAM view with a 10% derate.
+The SRAM clock pins are clocked early. The cache macros' offset serves the
+setup of their reads; the buffer macros' offset serves the hold at their
+inputs (the tap's writes and the loop's read addresses), and their reads
+do not need it. The table gives the setup slack of each row's reads at SS,
+as built, and with the SRAM clock pins moved to the mean register arrival
+(``make measure-clock_offsets``, run 27 with its SPEF, the flow SDC with
+its derates). The slack figures are estimates, because the SRAM read times
+come from the typical SRAM view with a 10% derate.
 
 ==================== =========== ============================================================================ ========== =========== =============
-sinks                offset (ps) path                                                                         slack with with, ideal slack without
+sinks                offset (ps) reads timed for setup at SS                                                  slack with with, ideal slack without
 ==================== =========== ============================================================================ ========== =========== =============
 u_cache.*u_macro/clk -122 to -57 cache SRAM reads into the age subtraction (G2 to G3) and the entry registers 34.4       19.0        -44.6
 u_tbuf.*u_macro/clk  -101 to -78 buffer SRAM reads into the loop's symbol registers                           364.7      349.3       268.2
@@ -357,3 +359,11 @@ on the cache reads, which fail by 44.6 ps without it, and 81.1 ps on the
 buffer reads, which do not need it. The offsets are relative to the mean
 register arrival of 377.7 ps (late, 5% derate), within the specification's
 +/-150 ps.
+
+Run 27's table leaves out the paths that end at the macros' inputs: the
+buffer macros' input hold at FF, which their offset serves, and the setup
+that each offset takes from the writes into its macros. The measurement
+now gives both directions of each row, setup at SS and hold at FF
+(``make measure-clock_offsets_fast``), with and without the offset; its
+first figures come with the final database of the release run that carries
+the extrapolator mend.

@@ -91,14 +91,20 @@ column      meaning
 pins        clock pins, as a pattern over full pin names (``*u_macro/clk``)
 offset_ps   the planned offset from the mean flop latency, or ``-``
 direction   ``from`` when the served path is launched at the pins, ``to``
-            when it is captured there
+            when it ends at the inputs of their cells
+check       the check that the offset serves, ``setup`` (slow corner) or
+            ``hold`` (fast corner)
 path        the path that the offset serves, in words
 =========== ==================================================================
 
 ``clock_offsets.tcl`` measures each pin's latency minus the mean latency of
 the flops without an offset, and fails when one lies outside +/-150 ps. It
-then gives the worst setup slack of the served ``clk_dsp`` paths at the slow
-corner three times:
+then gives, for each row, the worst slack of the ``clk_dsp`` paths launched
+at the pins and of those ending at the inputs of their cells, three times
+each: setup at the slow corner (``make measure-clock_offsets``) and hold at
+the fast corner (``make measure-clock_offsets_fast``, ``MEASURE_CORNER=fast``),
+each corner in a run of its own. The row's served path is marked, and the
+other line gives what the offset costs:
 
 ================= ==============================================================
 column            the row's pins

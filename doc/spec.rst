@@ -397,7 +397,9 @@ earlier, and each gate whose earliest register lies more than a window
 runs after the tree on placement parasitics and again before route repair
 on global-route parasitics, so placement, routing and repair see the
 change. The tree builder's delay buffers are downsized in the same hook,
-each to the smallest cell that keeps its loads' clock arrival within 2 ps.
+each to the smallest cell that keeps its loads' clock arrival within 2 ps
+and the slew at its loads within 45 ps at the slow corner, 15 ps under the
+60 ps clock slew limit for the change to routed parasitics.
 
 Clock schedule
 --------------
@@ -410,10 +412,12 @@ measurement scripts read. Only the SRAM clock pins carry an offset.
 ============== ======== ===================================== ================= =================
 sinks          planned  path served                           run 24 measured   runs 26 and 27
 ============== ======== ===================================== ================= =================
-12 cache SRAMs -100 ps  cache reads into the age subtraction  -123 to -57 ps    -122 to -57 ps
-                        (G2 to G3) and the entry registers
-4 buffer SRAMs -60 ps   buffer reads into the loop's symbol   -155 to -100 ps   -101 to -78 ps
+12 cache SRAMs -100 ps  setup of the cache reads into the age  -123 to -57 ps    -122 to -57 ps
+                        subtraction (G2 to G3) and the entry
                         registers
+4 buffer SRAMs -60 ps   hold at the buffer SRAMs' inputs: the -155 to -100 ps   -101 to -78 ps
+                        tap's writes and the loop's read
+                        addresses
 ============== ======== ===================================== ================= =================
 
 On the final databases of runs 26 and 27 with their SPEF, the worst cache read path has

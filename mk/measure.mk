@@ -37,15 +37,22 @@ MEASURE_RUN = $(MEASURE_ENV) openroad -no_init -no_splash -threads 4 -exit
 
 MEASUREMENTS = utilization clock_tree clock_offsets hold_buffers slvt_share ir_sources crossing_hold
 
-.PHONY: measure macro_power measure-power measure-modes $(addprefix measure-,$(MEASUREMENTS))
+.PHONY: measure macro_power measure-power measure-modes measure-clock_offsets_fast $(addprefix measure-,$(MEASUREMENTS))
 
 # Every measurement; make -k shows them all
-measure: $(addprefix measure-,$(MEASUREMENTS)) measure-power macro_power
+measure: $(addprefix measure-,$(MEASUREMENTS)) measure-clock_offsets_fast measure-power macro_power
 
 # Database figures
 $(addprefix measure-,$(MEASUREMENTS)): measure-%: $(FLOW_OBJECTS)/vars.sh
 	mkdir -p $(MEASURE_OUT)
 	$(MEASURE_RUN) scripts/measure/$*.tcl 2>&1 | tee $(MEASURE_OUT)/$*.txt
+
+# The scheduled offsets' paths at the fast corner, hold (clock_offsets is the
+# slow corner's setup); each corner is read in a run of its own
+measure-clock_offsets_fast: $(FLOW_OBJECTS)/vars.sh
+	mkdir -p $(MEASURE_OUT)
+	$(MEASURE_ENV) export MEASURE_CORNER=fast && openroad -no_init -no_splash -threads 4 -exit \
+	  scripts/measure/clock_offsets.tcl 2>&1 | tee $(MEASURE_OUT)/clock_offsets_fast.txt
 
 # Worst slack of each mode alone at the slow corner, with its own SDC
 # (MEASURE_PROPAGATED = 0 on a database before the clock tree)

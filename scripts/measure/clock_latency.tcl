@@ -1,11 +1,16 @@
-# clk_dsp latency at the slow corner
+# clk_dsp latency at one corner, the slow one unless MEASURE_CORNER is fast
 
 set odb_file $::env(MEASURE_ODB)
 puts "$::measure: database $odb_file"
 read_db $odb_file
 
-# Read the slow corner
-foreach library $::env(SLOW_LIB_FILES) {
+# Read one corner's libraries
+set ::measure_corner [expr {[info exists ::env(MEASURE_CORNER)] ? $::env(MEASURE_CORNER) : "slow"}]
+if {$::measure_corner ni {slow fast}} {
+  error "$::measure: corner '$::measure_corner' is neither slow nor fast"
+}
+puts "$::measure: $::measure_corner corner"
+foreach library $::env([string toupper $::measure_corner]_LIB_FILES) {
   read_liberty $library
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -37,16 +42,16 @@ while {[gets $channel line] >= 0} {
   set fields [lmap field [split $line ,] {string trim $field}]
   if {$header eq ""} {
     set header $fields
-    if {$header ne {pins offset_ps direction path}} {
-      error "$::measure: $schedule_file has the header '$line', not 'pins,offset_ps,direction,path'"
+    if {$header ne {pins offset_ps direction check path}} {
+      error "$::measure: $schedule_file has the header '$line', not 'pins,offset_ps,direction,check,path'"
     }
     continue
   }
-  if {[llength $fields] < 4 || [lindex $fields 2] ni {from to} ||
+  if {[llength $fields] < 5 || [lindex $fields 2] ni {from to} || [lindex $fields 3] ni {setup hold} ||
       !([lindex $fields 1] eq "-" || [string is double -strict [lindex $fields 1]])} {
     error "$::measure: $schedule_file has an unreadable row '$line'"
   }
-  lappend schedule [list {*}[lrange $fields 0 2] [join [lrange $fields 3 end] ", "]]
+  lappend schedule [list {*}[lrange $fields 0 3] [join [lrange $fields 4 end] ", "]]
 }
 close $channel
 
