@@ -1,6 +1,6 @@
-==========================
+===========================
 Constraints and scan chains
-==========================
+===========================
 
 ``pst`` has three clocks, each created on its own port under its own name.
 A clock mux in front of each functional domain passes ``clk_scan`` instead
@@ -26,6 +26,15 @@ Gated branches of ``clk_dsp`` (the root gates of the buffer, the estimator,
 the loop and the cache, and the leaf gates from synthesis) carry
 ``clk_dsp`` itself. No generated clock is created.
 
+Before the clock tree is built, the flow file sets each row of the clock
+schedule (``constraints/clock_schedule.csv``, the specification's Clock
+schedule) as a clock latency on its SRAM clock pins: -100 ps on the 12
+cache macros and -60 ps on the 4 buffer macros, so that placement and its
+repair see the offsets that the tree then builds. The file reads the table
+named by ``PST_CLOCK_SCHEDULE`` (``flow/config.mk``) and stops unless its
+rows set all 16 pins. After the tree the clocks are propagated and the
+latencies are the tree's.
+
 Modes
 =====
 
@@ -49,7 +58,11 @@ at 0 in functional mode and stays at 1 through a shift.
 
 ``rst_n`` is timed against ``clk_scan`` in the flow file with 0 ps of outside
 delay, so that hold repair meets its removal check at the reset
-synchronisers as shift mode has it. Launched by ``clk_scan``, it reaches no
+synchronisers as shift mode has it. The flow file gives ``rst_n``,
+``scan_en`` and ``scan_in*`` a minimum input delay of -20 ps, so that hold
+and removal from the tester inputs are repaired 20 ps beyond the shift
+constraints: release run 33's detailed route took about 15 ps of hold from
+these paths against global route, where repair had left them 8.8 ps. Launched by ``clk_scan``, it reaches no
 functional capture there, since the clock groups cut those paths. Its
 one-period bound stands in the flow file only until the tree is built. The
 bound counts from the reference register's arrival, which after the tree
@@ -100,9 +113,11 @@ ports                           clock     max (ps)  min (ps)  reason
 ``coef_*`` out                  clk_dsp   445       0         the equalizer fans the coefficients across 64 lanes
 ``slot_*`` in                   clk_slot  1,300     0         the switch timing link on the north edge
 every data port (shift)         clk_scan  5,000     0         half the test clock period outside
-``scan_en``, ``scan_in*``,      clk_scan  5,000     0         half the test clock period outside
-``scan_out*`` (flow)
-``rst_n`` (flow)                clk_scan  0         0         the removal reference; its bound is the exception below
+``scan_en``, ``scan_in*``       clk_scan  5,000     -20       half the test clock period outside; the
+(flow)                                                        minimum gives the repair 20 ps of hold margin
+``scan_out*`` (flow)            clk_scan  5,000     0         half the test clock period outside
+``rst_n`` (flow)                clk_scan  0         -20       the removal reference, with the repair's margin;
+                                                              its bound is the exception below
 =============================== ========= ========= ========= =======================================================
 
 In shift mode every data port is driven or sampled by the tester on
@@ -148,7 +163,7 @@ and clk_dsp, both ways
 ``scan_out*``                                             mode
 ``set_false_path`` through the grant FIFO's  shift, flow  no register captures these paths in shift: ``scan_en``
 write pointer and words to the ``clk_dsp``   (flow: from  = 1 makes each register at their end load SI, while
-event registers and write synchroniser, and  ``clk_scan``) the kit's scan flops keep an unconditional setup and
+event registers and write synchroniser, and  clk_scan)    the kit's scan flops keep an unconditional setup and
 through the read pointer to the read                      hold check on D; through the two clock muxes
 synchroniser                                              ``clk_scan`` launches them on the shallow ``clk_slot``
                                                           tree and captures them on the deep ``clk_dsp`` tree
@@ -196,12 +211,12 @@ form chain 15. A flop whose ``D`` comes, through buffers or inverters only,
 from a flop of the other domain is a synchroniser's first stage, and is
 moved off both ends of its chain.
 
-============ ============= ========================= ==========================
-chain        domain        input                     output
-============ ============= ========================= ==========================
+============ ============= ========================== ===========================
+chain        domain        input                      output
+============ ============= ========================== ===========================
 0 to 14      clk_dsp       ``scan_in[0]`` to ``[14]`` ``scan_out[0]`` to ``[14]``
 15           clk_slot      ``scan_in[15]``            ``scan_out[15]``
-============ ============= ========================= ==========================
+============ ============= ========================== ===========================
 
 ``scan_in[i]`` drives the first flop's ``SI``, each ``QN`` drives the next
 ``SI``, and the last ``QN`` passes through an ``AND2`` with ``scan_en``

@@ -163,7 +163,9 @@ along ``s_ref`` within ``4e-4 + 3e-4 / (pi - theta)`` rad, where theta is the
 angle between the rotated mean vector and ``s_ref``. The error grows toward
 the opposite case because the rotation axis is then poorly defined. The
 arithmetic ranges hold for ``|a|^2 + |b|^2`` of ``u_ext`` between 0.75 and
-1.15, which the extrapolator meets with a wide margin. Tests cover ``u_ext``
+1.15. The extrapolator gives every context ``u_ext`` within 1.23 Q1.14 LSB
+a part of its unit-length direction, that is within about 2^-11 of unit
+length, whatever the length of the cache entry. Tests cover ``u_ext``
 within 2^-11 of unit length.
 
 Verification
