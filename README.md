@@ -19,40 +19,64 @@ the 12 cache SRAMs (right) and the 4 training-buffer SRAMs (left). Each
 unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
-**Status: the release run is not signed off.** Run 33, `make signoff`
-from an empty build on a clean clone (synthesis to detailed route at commit 5d0dbce, the ECO and every later step at 8c646d5, which changes only the ECO), ends
-`SIGNOFF FAIL pst (not signed off): 24 passed; failed: routing, lvs, slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record`. The misses are small: func setup -1.5 ps at SS on one endpoint
-(`u_lms.u_gradient.gradient[57]`); in shift, removal -6.3 ps at the reset
-synchroniser from `rst_n` and hold -3.7 ps at FF from `scan_in[5]` to one
-`SI`; clock slew 60.75 ps at one register's clock pin at TT (limit 60);
-and one short on M4 between `VSS` and a signal net, which the detailed
-route did not report. The port buffers, the shift hold at the other scan
-inputs and every other check pass, `lock` included.
+**Status: the extrapolator mend is in the RTL; its layout pass is not
+finished.** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
+used to leave unnormalized (type 0 at twice `u_raw`, type 1 off unit
+length through the burst context). The extrapolator now shifts the four
+parts by a common power of two before it normalizes, and a zero entry
+comes out as the identity (commit 6e0a0c7; the top bench's `small_entries`
+run and the unit bench's extrapolator sweep fail on the RTL before it).
+Every layout below, run 27 and run 33 included, was built from the RTL
+before the mend.
 
-Run 33 carries the fix of run 31's failure. Run 31's flow timed no path
-from `clk_scan` after the floorplan: the scan swap rebuilds every flop,
-OpenSTA then dropped the pins of the grant crossing's two cuts, and the
-SDC written at the floorplan held a false path from `clk_scan` alone. So
-the scan inputs, `rst_n` and `scan_out` were never repaired, and sign-off
-found the shift-mode misses at those ports. The floorplan's SDC is now a
-copy of the flow constraints, each step that sources them again checks
-that its ports are timed (`flow/port_timing.tcl`, `make
-port-timing-check`), and the scan inputs have port buffers
-(`runs/33-release-run.rst`).
+The layout pass is release run 34 (`runs/34-release-run.rst`), `make
+signoff` from an empty build at commit 6e0a0c7. Two earlier starts on the
+mend were stopped in the tree stage, and the synthesis study that followed
+found that ABC's later restructuring rounds raised the best delay of its
+mapper by up to a third while area recovery relaxed every path to it; the
+flow now maps with one round (`PST_ABC_ROUNDS`), which meets ABC's 580 ps
+budget. Run 34 so far (`runs/34-release-run.rst`; placement picture
+`runs/images/placed-34.png`):
 
-**Run 27 stays the design of record**: the whole `signoff run --record`
-on its final database ended `SIGNOFF PASS pst: 28 passed`, setup +4.0 ps
-and hold +1.6 ps (`runs/reports/27-signoff-whole.txt`), but it was
-assembled from stages at four commits. The tag `v1.0` is not set, since
+| stage | setup at SS | hold | note |
+|---|---|---|---|
+| synthesis | -- | -- | 124,554 cells in 4 min 8 s (run 33: 128,677 in 11 min 17 s) |
+| placement, ideal clocks | -58.4 ps (TNS -4,955.6 ps) | -0.3 ps at FF | worst path the extrapolator's G8 |
+| clock tree, after repair | -0.64 ps | +5.4 ps | 6,169 hold buffers; registers 346.1 to 419.8 ps |
+| global route, after repair | +8.9 ps | +14.0 ps at FF | no overflow; run 33 stood at -25.6 ps and +8.8 ps here |
+| detailed route onward | -- | -- | not reached when these figures were committed; no sign-off verdict yet |
+
+Run 33, the last release run before the mend, ended `SIGNOFF FAIL pst (not
+signed off): 24 passed; failed: routing, lvs, slack, clocks; not
+applicable: frozen, antenna, rebuilt, levels, faults, record`: func setup
+-1.5 ps at SS on one endpoint; in shift, removal -6.3 ps at the reset
+synchroniser from `rst_n` and hold -3.7 ps at FF from `scan_in[5]`; clock
+slew 60.75 ps at one register's clock pin at TT (limit 60); and one short
+on M4 between `VSS` and a signal net, which the detailed route did not
+report. Run 34's flow carries a change aimed at each of the first three:
+the one-round synthesis, a 20 ps hold allowance at the tester inputs in the
+flow constraints, and delay buffers that keep their loads' clock slew
+within 45 ps; the SRAM groups are also clocked at their scheduled offsets
+before the tree. Whether they close is for its sign-off to show.
+
+**Run 27 stays the design of record** for its layout and sign-off: the
+whole `signoff run --record` on its final database ended `SIGNOFF PASS
+pst: 28 passed`, setup +4.0 ps and hold +1.6 ps
+(`runs/reports/27-signoff-whole.txt`), but it was assembled from stages at
+four commits, and its extrapolator is the one before the mend. The tag `v1.0` is not set, since
 no release run has been signed off. `runs/signoff.csv` holds the last
 recorded whole run, run 33's; run 27's figures are in that file at
 commit 3a2d4c2.
 
 ## Targets
 
-From run 33 (the release run; synthesis to detailed route at commit
-5d0dbce, the ECO and every later step at 8c646d5, which changes only the
-ECO; `runs/33-release-run.rst`), beside run 27, the design of record:
+From run 33 (the last finished release run; synthesis to detailed route
+at commit 5d0dbce, the ECO and every later step at 8c646d5, which changes
+only the ECO; `runs/33-release-run.rst`), beside run 27, the design of
+record. Both are of the RTL before the extrapolator mend, whose own release
+run (run 34, above) has figures up to global route only; the function rows
+of the bench (grant latency 13, round trip 9, pass 2,048 cycles) hold on
+the RTL of 6e0a0c7 as well (`signoff` bench, every run passed):
 
 | target | limit | run 33 | run 27 | source | status in run 33 |
 |---|---|---|---|---|---|
@@ -79,22 +103,20 @@ ECO; `runs/33-release-run.rst`), beside run 27, the design of record:
 
 ## Open items
 
-- Release: run 33 is not signed off (setup -1.5 ps, removal -6.3 ps,
-  hold -3.7 ps, one clock pin 0.75 ps over the slew limit, one M4 short).
-  Setup: global route ended at -25.6 ps (run 31: -2.9 ps) on
-  `u_lms.u_gradient.gradient[57]`, a path that the tree's and global
-  route's repairs could not close, and the ECO's threshold swaps brought
-  it to -1.5 ps. Hold and removal: global route met them with 8.8 ps at
-  the fast corner, and the routed wires took that and more. The ECO cannot
-  add a buffer or a new size on the routed database: its buffering path
-  stops with RSZ-0074, since the database holds no global routes for
-  incremental routing. The short (VSS and `net23462` on M4 at 144.207,
-  88.008 um) was not reported by the detailed route, and its cause was
-  not found. Next: an ECO that inserts delay cells by `insert_buffer` and
-  routes their nets alone (the DRT-1231 retry in `flow/eco_open_pins.tcl`
-  is written for that route and not yet exercised), a look at why the
-  gradient path closes in run 31's placement and not in run 33's, and
-  the short.
+- Extrapolator mend (layout pass): the RTL, model, benches and documents
+  are in; release run 34 has not reached sign-off (it had passed global route with
+  setup and hold met in the flow's view, and its detailed route was
+  running). The
+  integration notes' offset table keeps run 27's figures and names the
+  buffer SRAMs' served path as the hold at their inputs; the figures on the
+  new layout, setup at SS and hold at FF both ways, come from `make
+  measure-clock_offsets` and `make measure-clock_offsets_fast` on run 34's
+  final database.
+- Release: no release run is signed off. Run 33 (before the mend) missed
+  setup by 1.5 ps on `u_lms.u_gradient.gradient[57]`, removal by 6.3 ps and
+  hold by 3.7 ps at the tester ports, clock slew by 0.75 ps at one pin, and
+  had one M4 short that the detailed route did not report; the cause of
+  the short was not found.
 - Clock tree (DR-09): insertion 416.4 ps in run 33 and 383.8 ps in run 31
   (438.0 ps in run 27, the design of record; 431.4 ps in run 30), against
   350 ps; skew 61.3 ps in run 33 and 57.9 ps in run 31, met (110.2 ps in
@@ -167,11 +189,12 @@ flow, and Python 3 with NumPy and pytest. `make model` also needs rumur
 | `make handoff-check` | reads each view back with the tool that consumes it (KLayout, OpenROAD, OpenSTA) and fails on a view that does not match the plan |
 | `make handoff-compare`, `make handoff-insertion` | the Liberty models against the flat block at the ports, and each clock's insertion delay from its port, for the integration notes |
 | `make signoff` | every stage to GDS, then the whole `signoff` run beside the project's own measurements and the hand-off views with their checks; the wall time of each step goes to `build/stage_times.txt` |
-| `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB` |
+| `make measure`, `make measure-NAME` | the project's own measurements (`doc/measurements.rst`) on the final database, or on `MEASURE_ODB`; `measure-clock_offsets` times each scheduled offset's paths both ways for setup at SS, `measure-clock_offsets_fast` for hold at FF |
 | `make measure-modes` | worst slack of `func` and of `shift` alone at SS, each with its own SDC, on the final database or on `MEASURE_ODB` (`MEASURE_PROPAGATED=0` before the clock tree) |
 | `make units` | cells by unit from a synthesis that keeps the hierarchy |
 | `make units-image` | the final layout with each unit in its own colour and its name where its cells are densest (`flow/save_units_image.tcl`; part of `make final`) |
 | `make leakage-study` | outside the flow: threshold swaps of the data cells where setup slack allows, leakage by kind of cell before and after, and the worst slack of each mode and corner with the swaps (`scripts/studies/`); it changes no database |
+| `scripts/studies/scrub_window/run.sh` | outside the flow and CI: the scrub's sweep time under the heaviest legal load, by burst spacing and packet kind, on the RTL (the scrub row of the interface's Windows table) |
 | `make vectors` | regenerate the bench vectors from the model |
 | `make model` | the model check of the Jones cache protocol (`formal/cache/`, rumur), outside CI; `MODEL_FAULT=N` plants a fault that it must find |
 
