@@ -61,7 +61,7 @@ delay, so that hold repair meets its removal check at the reset
 synchronisers as shift mode has it. The flow file gives ``rst_n``,
 ``scan_en`` and ``scan_in*`` a minimum input delay of -20 ps, so that hold
 and removal from the tester inputs are repaired 20 ps beyond the shift
-constraints: release run 33's detailed route took about 15 ps of hold from
+constraints: release run 33's detailed route took up to 15 ps of hold from
 these paths against global route, where repair had left them 8.8 ps. Launched by ``clk_scan``, it reaches no
 functional capture there, since the clock groups cut those paths. Its
 one-period bound stands in the flow file only until the tree is built. The

@@ -6,7 +6,8 @@ Integration notes
 with its west edge against the front end's tap, its east edge toward the
 full-rate equalizer, the slot-grant link on the north and the test and clock
 pins on the south. The macro is built and timed flat. Every figure below
-comes from run 27, the design of record, and names the command that made it.
+comes from run 27 and names the command that made it, except the scheduled
+offsets, which come from release run 35.
 The kit's SRAM Liberty is a single typical view, so the SRAMs' pin loads and
 timing are typical at every corner. Figures in which an SRAM's own timing or
 power enters are marked as estimates.
@@ -339,31 +340,47 @@ Scheduled offsets
 The SRAM clock pins are clocked early. The cache macros' offset serves the
 setup of their reads; the buffer macros' offset serves the hold at their
 inputs (the tap's writes and the loop's read addresses), and their reads
-do not need it. The table gives the setup slack of each row's reads at SS,
-as built, and with the SRAM clock pins moved to the mean register arrival
-(``make measure-clock_offsets``, run 27 with its SPEF, the flow SDC with
-its derates). The slack figures are estimates, because the SRAM read times
-come from the typical SRAM view with a 10% derate.
+do not need it. The table times both directions of each row, setup at SS
+(``make measure-clock_offsets``) and hold at FF (``make
+measure-clock_offsets_fast``), each corner in a run of its own, on run 35's
+final database with its SPEF and the flow SDC with its derates: as built,
+with each SRAM clock pin at its own measured latency as an ideal clock, and
+with every SRAM clock pin at the mean register arrival. The slack figures
+are estimates, because the SRAM read times and pin loads come from the
+typical SRAM view with a 10% derate.
 
-==================== =========== ============================================================================ ========== =========== =============
-sinks                offset (ps) reads timed for setup at SS                                                  slack with with, ideal slack without
-==================== =========== ============================================================================ ========== =========== =============
-u_cache.*u_macro/clk -122 to -57 cache SRAM reads into the age subtraction (G2 to G3) and the entry registers 34.4       19.0        -44.6
-u_tbuf.*u_macro/clk  -101 to -78 buffer SRAM reads into the loop's symbol registers                           364.7      349.3       268.2
-==================== =========== ============================================================================ ========== =========== =============
+=============== ============ ============ ===================================== ========== =========== =============
+sinks           offset at SS offset at FF paths and check                       slack with with, ideal slack without
+                (ps)         (ps)                                               (ps)       (ps)        (ps)
+=============== ============ ============ ===================================== ========== =========== =============
+12 cache SRAMs  -104 to -84  -81 to -63   reads, setup at SS (served: the cache 45.7       32.0        -67.3
+                                          reads into the age subtraction, G2 to
+                                          G3, and the entry registers)
+12 cache SRAMs                            writes and addresses, setup at SS     63.1       54.1        135.1
+12 cache SRAMs                            reads, hold at FF                     130.8      122.9       191.4
+12 cache SRAMs                            writes and addresses, hold at FF      44.5       35.4        -38.3
+4 buffer SRAMs  -73 to -65   -50 to -43   reads, setup at SS                    375.1      355.2       287.4
+4 buffer SRAMs                            writes and addresses, setup at SS     132.9      123.9       176.9
+4 buffer SRAMs                            reads, hold at FF                     184.1      172.0       212.8
+4 buffer SRAMs                            writes and addresses, hold at FF      25.7       13.7        -30.2
+                                          (served: the tap's writes and the
+                                          loop's read addresses)
+=============== ============ ============ ===================================== ========== =========== =============
 
 "With, ideal" sets each pin to its own measured latency as an ideal clock,
-so it lacks the clock reconvergence credit that "slack with" has. The
-offset's own gain is the difference between the last two columns: 63.6 ps
-on the cache reads, which fail by 44.6 ps without it, and 81.1 ps on the
-buffer reads, which do not need it. The offsets are relative to the mean
-register arrival of 377.7 ps (late, 5% derate), within the specification's
-+/-150 ps.
-
-Run 27's table leaves out the paths that end at the macros' inputs: the
-buffer macros' input hold at FF, which their offset serves, and the setup
-that each offset takes from the writes into its macros. The measurement
-now gives both directions of each row, setup at SS and hold at FF
-(``make measure-clock_offsets_fast``), with and without the offset; its
-first figures come with the final database of the release run that carries
-the extrapolator mend.
+so it lacks the clock reconvergence credit that "slack with" has. An
+offset's own gain on a path is the difference between the last two
+columns. The cache offset gains 99.3 ps on the cache reads, which fail by
+67.3 ps without it (worst path ``u_cache.g_bank[2].u_tq.u_macro/rd_out[8]``
+to ``u_cache.u_extrap.g3_age[20]``), and also carries the hold at the cache
+macros' inputs, which fails by 38.3 ps without it; it costs their writes
+81.0 ps of setup, which they have. The buffer offset gains 43.9 ps on the
+hold at the buffer macros' inputs, which fails by 30.2 ps without it
+(worst path ``u_tap.beat[72]`` to ``u_tbuf.g_bank[1].u_sram.u_macro/wd_in[8]``),
+and costs the tap's writes into all four banks 53.0 ps of setup, of which
+132.9 ps remain (worst path ``u_tap.active`` to the write enable of bank 1).
+The offsets are relative to the mean register arrival, 342.9 ps at SS and
+224.0 ps at FF (late arrivals, with the SDC's derates), and lie within the
+specification's +/-150 ps at both corners. Against the planned -100 ps and
+-60 ps the cache macros came out between 3.8 ps earlier and 15.7 ps later,
+and the buffer macros 4.9 to 13.4 ps earlier, at SS.

@@ -410,21 +410,22 @@ stand in ``constraints/clock_schedule.csv``, which the flow and the
 measurement scripts read. Only the SRAM clock pins carry an offset.
 
 ============== ======== ===================================== ================= =================
-sinks          planned  path served                           run 24 measured   runs 26 and 27
+sinks          planned  path served                           run 35 at SS      run 35 at FF
 ============== ======== ===================================== ================= =================
-12 cache SRAMs -100 ps  setup of the cache reads into the age  -123 to -57 ps    -122 to -57 ps
+12 cache SRAMs -100 ps  setup of the cache reads into the age  -104 to -84 ps    -81 to -63 ps
                         subtraction (G2 to G3) and the entry
                         registers
-4 buffer SRAMs -60 ps   hold at the buffer SRAMs' inputs: the -155 to -100 ps   -101 to -78 ps
+4 buffer SRAMs -60 ps   hold at the buffer SRAMs' inputs: the -73 to -65 ps     -50 to -43 ps
                         tap's writes and the loop's read
                         addresses
 ============== ======== ===================================== ================= =================
 
-On the final databases of runs 26 and 27 with their SPEF, the worst cache read path has
-+34.4 ps of slack at SS with the offsets and -44.6 ps with every SRAM clock
-pin at the mean flop arrival. The buffer read paths have +364.7 ps with the
-offsets and +268.2 ps without, so their offset serves only the macros'
-input hold. On run 24 two buffer SRAMs lay 5 ps beyond the limit; the
+On the final database of run 35 with its SPEF, the worst cache read path
+has +45.7 ps of setup slack at SS with the offsets and -67.3 ps with every
+SRAM clock pin at the mean register arrival; the hold at the buffer SRAMs'
+inputs has +25.7 ps at FF with the offsets and -30.2 ps without. The
+buffer read paths have +375.1 ps with the offsets and +287.4 ps without,
+so that offset serves only the macros' input hold. On run 24 two buffer SRAMs lay 5 ps beyond the limit; the
 global-route hook puts BUFx2 cells ahead of any SRAM clock pin more than
 140 ps early (until run 29 the timing ECO on the routed database did, which
 took those two to -78 and -79 ps).

@@ -100,8 +100,9 @@ grt           1 h 9 min   pin access 7 min 9 s, global route 10 min 40 s with
                           after it, hold at FF -10.4 ps before and +14.0 ps
                           after (+19.5 ps at SS), 2,124 hold buffers in two
                           rounds; registers 335.3 to 408.7 ps (73.4 ps)
-route         --          detailed route started at 01:53 UTC, not finished
-                          when the repository was submitted
+route         --          detailed route started at 01:53 UTC and stopped
+                          unfinished at about 02:15 UTC; its build folder
+                          was lost, so the run was not resumed
 ============= =========== =================================================
 
 The worst paths at placement are the extrapolator's G8 (``g8_norm[23]`` to
@@ -159,7 +160,9 @@ Open
 ====
 
 - The detailed route, the ECO, the final stage, the sign-off run and the
-  project's measurements of this run have not finished; the verdict, the
-  final offset table and the targets on the mended RTL are open.
+  project's measurements of this run did not finish. Release run 35
+  (``runs/35-release-run.rst``) repeats the pass from an empty build at
+  b15b46f, where the flow reads what it read at 6e0a0c7 (the schedule
+  file's two added columns are read by the measurements only).
 - Placement picture: ``runs/images/placed-34.png`` (the flow's
   ``3_place.png``, scaled to 900 pixels wide with ImageMagick).

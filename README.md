@@ -9,9 +9,9 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![units of the release run's layout](runs/images/units-33.png)
+![units of the release run's layout](runs/images/units-35.png)
 
-*Run 33's final layout, 294.6 x 184.1 um (`make units-image`): cache and
+*Release run 35's final layout, 294.6 x 184.1 um (`make units-image`): cache and
 extrapolator green, Stokes estimator yellow, LMS loop cyan, write-back
 magenta, coefficient output red, control dark green, grant, tap and
 training buffer purple, packet handler blue; the outlined rectangles are
@@ -19,32 +19,45 @@ the 12 cache SRAMs (right) and the 4 training-buffer SRAMs (left). Each
 unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
-**Status: the extrapolator mend is in the RTL; its layout pass is not
-finished.** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
+**Status: the extrapolator mend is in the RTL and laid out (release run
+35); that layout fails sign-off's clock slew at two register clock pins, and
+its sign-off run had not ended when these figures were committed.** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
 used to leave unnormalized (type 0 at twice `u_raw`, type 1 off unit
 length through the burst context). The extrapolator now shifts the four
 parts by a common power of two before it normalizes, and a zero entry
 comes out as the identity (commit 6e0a0c7; the top bench's `small_entries`
 run and the unit bench's extrapolator sweep fail on the RTL before it).
-Every layout below, run 27 and run 33 included, was built from the RTL
-before the mend.
+Every layout below but run 35's, run 27 and run 33 included, was built
+from the RTL before the mend.
 
-The layout pass is release run 34 (`runs/34-release-run.rst`), `make
-signoff` from an empty build at commit 6e0a0c7. Two earlier starts on the
-mend were stopped in the tree stage, and the synthesis study that followed
-found that ABC's later restructuring rounds raised the best delay of its
-mapper by up to a third while area recovery relaxed every path to it; the
-flow now maps with one round (`PST_ABC_ROUNDS`), which meets ABC's 580 ps
-budget. Run 34 so far (`runs/34-release-run.rst`; placement picture
-`runs/images/placed-34.png`):
+The layout pass is release run 35 (`runs/35-release-run.rst`), `make
+signoff` from an empty build at commit b15b46f, whose flow reads what it
+read at 6e0a0c7. It repeats release run 34 (`runs/34-release-run.rst`),
+which was stopped in its detailed route, figure for figure up to global
+route. Two earlier starts on the mend were stopped in the tree stage, and
+the synthesis study that followed found that ABC's later restructuring
+rounds raised the best delay of its mapper by up to a third while area
+recovery relaxed every path to it; the flow now maps with one round
+(`PST_ABC_ROUNDS`), which meets ABC's 580 ps budget. Run 35 so far
+(placement picture `runs/images/placed-34.png`, the same placement):
 
 | stage | setup at SS | hold | note |
 |---|---|---|---|
-| synthesis | -- | -- | 124,554 cells in 4 min 8 s (run 33: 128,677 in 11 min 17 s) |
+| synthesis | -- | -- | 124,554 cells (run 33: 128,677) |
 | placement, ideal clocks | -58.4 ps (TNS -4,955.6 ps) | -0.3 ps at FF | worst path the extrapolator's G8 |
 | clock tree, after repair | -0.64 ps | +5.4 ps | 6,169 hold buffers; registers 346.1 to 419.8 ps |
 | global route, after repair | +8.9 ps | +14.0 ps at FF | no overflow; run 33 stood at -25.6 ps and +8.8 ps here |
-| detailed route onward | -- | -- | not reached when these figures were committed; no sign-off verdict yet |
+| detailed route | -- | -- | 0 violations after 1 h 57 min (peak 43.8 GB) |
+| ECO, on the routed extraction | +18.0 ps | +5.3 ps at FF | no swap needed; run 33 read -1.5 ps of setup here |
+| final stage | -- | -- | GDS written 4 h 54 min after the start |
+| sign-off run | +18.0 ps | +6.0 ps at FF | clocks fail: clock slew 69.3 ps at TT on 2 of 12,254 register clock pins (limit 60); 24 checks pass, slack, lvs and drc among them; routing and ir had not finished when these figures were committed |
+
+Up to the ECO, the setup and hold figures are the flow's view
+(`flow/route_repair.tcl`, `flow/eco.tcl`): the flow SDC, both corners in
+one session, the tester inputs' 20 ps hold allowance included; the last row
+is the sign-off run's own timing. Routed picture `runs/images/routed-35.png`,
+estimated congestion `runs/images/congestion-35.png`, report excerpts
+`runs/reports/35-release-excerpts.txt`.
 
 Run 33, the last release run before the mend, ended `SIGNOFF FAIL pst (not
 signed off): 24 passed; failed: routing, lvs, slack, clocks; not
@@ -53,11 +66,13 @@ applicable: frozen, antenna, rebuilt, levels, faults, record`: func setup
 synchroniser from `rst_n` and hold -3.7 ps at FF from `scan_in[5]`; clock
 slew 60.75 ps at one register's clock pin at TT (limit 60); and one short
 on M4 between `VSS` and a signal net, which the detailed route did not
-report. Run 34's flow carries a change aimed at each of the first three:
+report. The flow of runs 34 and 35 carries a change aimed at each of the first three:
 the one-round synthesis, a 20 ps hold allowance at the tester inputs in the
 flow constraints, and delay buffers that keep their loads' clock slew
 within 45 ps; the SRAM groups are also clocked at their scheduled offsets
-before the tree. Whether they close is for its sign-off to show.
+before the tree. In run 35 the first two closed (setup +18.0 ps; shift
+removal +31.1 ps at FF and hold +6.0 ps) and lvs found no short, while the
+clock slew missed again, on another leaf net (see Open items).
 
 **Run 27 stays the design of record** for its layout and sign-off: the
 whole `signoff run --record` on its final database ended `SIGNOFF PASS
@@ -70,57 +85,54 @@ commit 3a2d4c2.
 
 ## Targets
 
-From run 33 (the last finished release run; synthesis to detailed route
-at commit 5d0dbce, the ECO and every later step at 8c646d5, which changes
-only the ECO; `runs/33-release-run.rst`), beside run 27, the design of
-record. Both are of the RTL before the extrapolator mend, whose own release
-run (run 34, above) has figures up to global route only; the function rows
-of the bench (grant latency 13, round trip 9, pass 2,048 cycles) hold on
-the RTL of 6e0a0c7 as well (`signoff` bench, every run passed):
+From release run 35 (`make signoff` from an empty build at commit
+b15b46f, the RTL of the extrapolator mend; `runs/35-release-run.rst`),
+beside run 33, the last release run before the mend (`runs/33-release-run.rst`):
 
-| target | limit | run 33 | run 27 | source | status in run 33 |
+| target | limit | run 35 | run 33 | source | status in run 35 |
 |---|---|---|---|---|---|
-| grant to extrapolated matrix | 13 cycles at most | 13 | 13 | bench (`signoff` bench) | met |
+| grant to extrapolated matrix | 13 cycles at most | 13 | 13 | bench (`signoff` bench, 17 of 17 items) | met |
 | gradient loop round trip | 9 cycles at most | 9 | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | 2,048 | bench run workload | met |
-| setup, `clk_dsp` 1.125 GHz | slack 0 or more | -1.5 ps at SS in func (1 endpoint, `u_lms.u_gradient.gradient[57]`); shift met (+3,920 ps) | +4.0 ps | whole `signoff run` | missed by 1.5 ps |
-| hold and removal | slack 0 or more | func +1.9 ps; shift: removal -6.3 ps at SS (`rst_n` to the reset synchroniser, 2 endpoints), hold -3.7 ps at FF (`scan_in[5]` to one `SI`) | +1.6 ps | whole `signoff run` | missed in shift |
-| slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` | met |
-| clock slew | 60 ps at most | 60.75 ps at one register's clock pin at TT | passes | whole `signoff run` (clocks) | missed by 0.75 ps |
-| detailed route, DRC, LVS | no violation | router 0 violations; drc passes; lvs finds one short (VSS to `net23462`) | pass | whole `signoff run` | missed (one short) |
-| `clk_dsp` insertion delay | 350 ps at most | 416.4 ps | 438.0 ps | `make measure-clock_tree` on the SPEF | open |
-| `clk_dsp` skew | 80 ps at most | 61.3 ps (355.1 to 416.4 ps) | 110.2 ps | as above | met |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -131.8 to -67.9 ps; buffer SRAMs -84.9 to -68.6 ps (planned -60) | met | `make measure-clock_offsets` on the SPEF | met |
-| hold buffers | 10% of cell area at most | 4.01% (721.5 of 17,978.4 um2) | 3.32% | `make measure-hold_buffers` | met |
-| idle power | 15% of full load at most, at SS | 27.87% at SS (6.080 of 21.814 mW); 13.71% at TT (3.128 of 22.820 mW) | 27.86% at SS | `make measure-power` | open |
-| SLVT share | 28% of cells at most | 7.68% (9.02% of area) | 7.36% | `make measure-slvt_share` | met |
-| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 54.20% | 53.99% | `make measure-utilization` | met |
+| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +18.0 ps at SS in func (`u_cache.u_extrap.g5_u[21]` to `u_cache.context_u_raw[29]`); shift +3,933.3 ps | -1.5 ps at SS in func | whole `signoff run` (slack, 45 of 45 items) | met |
+| hold and removal | slack 0 or more | hold +6.0 ps at FF in func and shift (`u_ctrl.u_slots.queue[6][28]` to `u_grant.event_time[13]/SI`); removal in shift +31.1 ps at FF, +58.3 ps at SS (`rst_n` to the reset synchroniser) | func +1.9 ps; shift removal -6.3 ps, hold -3.7 ps | whole `signoff run` | met |
+| slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` (electrical, 13 of 13) | met |
+| clock slew | 60 ps at most | 69.34 ps at TT at `u_coef.coarse_pending` and 67.95 ps at `u_ctrl.writeback_pending` (73.97 ps at SS); both hang on one leaf net whose buffer lies 64 to 80 um away | 60.75 ps at one register's clock pin at TT | whole `signoff run` (clocks) | missed by 9.3 ps |
+| detailed route, DRC, LVS | no violation | router 0 violations; lvs passes (7 of 7); drc passes (3 of 3); the routing check had not finished when these figures were committed | router 0; one short VSS to `net23462` | whole `signoff run` | LVS and DRC met; routing open |
+| `clk_dsp` insertion delay | 350 ps at most | 389.0 ps | 416.4 ps | `make measure-clock_tree` on the SPEF | open |
+| `clk_dsp` skew | 80 ps at most | 72.1 ps (316.9 to 389.0 ps) | 61.3 ps | as above | met |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -103.8 to -84.3 ps at SS (planned -100), setup of their reads +45.7 ps (-67.3 without); buffer SRAMs -73.4 to -64.9 ps (planned -60), hold at their inputs +25.7 ps at FF (-30.2 without) | cache -131.8 to -67.9 ps; buffer -84.9 to -68.6 ps | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
+| hold buffers | 10% of cell area at most | 3.46% (604.6 of 17,468.6 um2) | 4.01% | `make measure-hold_buffers` | met |
+| idle power | 15% of full load at most, at SS | not finished when these figures were committed | 27.87% at SS | `make measure-power` | open (run 33: missed) |
+| SLVT share | 28% of cells at most | 6.37% (7.51% of area) | 7.68% | `make measure-slvt_share` | met |
+| outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.22% | 54.20% | `make measure-utilization` | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | `flow/config.mk` | met |
-| static IR drop | 3% a rail at most | 0.74% on VDD, 0.68% on VSS, fed at the chip's M8 crossings | 0.75% / 0.66% | whole `signoff run` | met |
-| placed cells | about 50,000 planned | 128,677 synthesized at S = 1 (137,778 placed) | 128,677 | whole `signoff run` | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 15 chains of 800 flops and one of 244 (12,245 scan flops); the shift test flushes 1,611 bits with no error | met | `make scan-shift` | met |
-| wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | 5 h 34 min to the end (4 h 8 min to the GDS, 5 h 17 min to the verdict), by stage in `runs/33-release-run.rst` | -- | `build/stage_times.txt` | missed |
+| static IR drop | 3% a rail at most | not finished when these figures were committed | 0.74% on VDD, 0.68% on VSS | whole `signoff run` | open |
+| placed cells | about 50,000 planned | 124,554 synthesized at S = 1 | 128,677 synthesized | whole `signoff run` (size) | plan corrected, see the specification's Size |
+| scan | 16 chains, 15 balanced within 5% | not run when these figures were committed | 15 chains of 800 flops and one of 244 | `make scan-shift` | open |
+| wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | 4 h 54 min to the GDS; the sign-off run began 4 h 55 min after the start and had not ended when these figures were committed | 5 h 34 min to the end | `build/stage_times.txt` | missed |
 
 ## Open items
 
-- Extrapolator mend (layout pass): the RTL, model, benches and documents
-  are in; release run 34 has not reached sign-off (it had passed global route with
-  setup and hold met in the flow's view, and its detailed route was
-  running). The
-  integration notes' offset table keeps run 27's figures and names the
-  buffer SRAMs' served path as the hold at their inputs; the figures on the
-  new layout, setup at SS and hold at FF both ways, come from `make
-  measure-clock_offsets` and `make measure-clock_offsets_fast` on run 34's
-  final database.
-- Release: no release run is signed off. Run 33 (before the mend) missed
-  setup by 1.5 ps on `u_lms.u_gradient.gradient[57]`, removal by 6.3 ps and
-  hold by 3.7 ps at the tester ports, clock slew by 0.75 ps at one pin, and
-  had one M4 short that the detailed route did not report; the cause of
-  the short was not found.
-- Clock tree (DR-09): insertion 416.4 ps in run 33 and 383.8 ps in run 31
-  (438.0 ps in run 27, the design of record; 431.4 ps in run 30), against
-  350 ps; skew 61.3 ps in run 33 and 57.9 ps in run 31, met (110.2 ps in
-  run 27). Four kinds of tree have missed 350
+- Release: no release run is signed off. Run 35, the layout pass of the
+  extrapolator mend, fails sign-off's clock slew at two register clock
+  pins (69.34 ps at TT against 60 ps; 73.97 ps at SS). Both hang on the
+  leaf net `clknet_leaf_7_clk_dsp_root_regs` of the ungated `clk_dsp`
+  register tree, whose buffer at x 87.5 um drives 26 registers within 13
+  um of it in x and four more at x 122.6 to 167.9 um. The tree builder's clustering
+  put them there; the flow has no clock slew check tighter than the
+  Liberty limits, so nothing repaired it. Next: split that leaf by an ECO
+  on the routed database (a buffer beside the far registers) or give the
+  tree hook a clock slew limit, then the sign-off run again. Its routing
+  and ir checks had not finished when these figures were committed, and
+  every check that had finished passed but clocks: setup +18.0 ps at SS,
+  hold +6.0 ps at FF, removal +31.1 ps, lvs without a short, drc.
+- Run 33's M4 short (`VSS` to a signal net, not reported by the detailed
+  route) has no found cause; run 35's lvs found no short.
+- Clock tree (DR-09): insertion 389.0 ps in run 35, 416.4 ps in run 33
+  and 383.8 ps in run 31 (438.0 ps in run 27; 431.4 ps in run 30), against
+  350 ps; skew 72.1 ps in run 35, 61.3 ps in run 33 and 57.9 ps in run 31,
+  met (110.2 ps in run 27). Four kinds of tree have missed 350
   ps: the flow's tree with split root gates (runs 22 to 27), trunks built
   by script (run 25), gate copies without delay buffers (run 28) and SLVT
   buffers from the start with gate balancing (runs 30 and 31). The
@@ -136,11 +148,11 @@ the RTL of 6e0a0c7 as well (`signoff` bench, every run passed):
   those swaps together with fewer registers on the ungated tree (an RTL
   change) and tree buffers of a higher threshold; none of these is in the
   flow.
-- Run 33's clone stood beside the locked limits, so its `lock` check
+- Run 35's clone stood beside the locked limits, so its `lock` check
   compared them (passed).
 - Detailed-route memory grows with the routed share of the die, not with
-  threads or the allocator; the peak was 45.8 GB in run 31 and 45.3 GB in
-  run 33 at 14 threads on a 47 GiB machine. What inside the router holds it was not found (no heap
+  threads or the allocator; the peak was 45.8 GB in run 31, 45.3 GB in
+  run 33 and 43.8 GB in run 35 at 14 threads on a 47 GiB machine. What inside the router holds it was not found (no heap
   profile was run).
 - The ECO repairs by threshold swaps only, which keep every wire; a
   hold or setup miss that they leave goes to sign-off (`flow/eco.tcl`).
@@ -164,7 +176,7 @@ the RTL of 6e0a0c7 as well (`signoff` bench, every run passed):
   in the flow and shift constraints, with `make check-scan-crossing` as
   the proof (every end is a scan flop with `SE` at 1 in shift). On run 27
   hold repair had put 1,038 buffers (75.67 um2) on them; run 30 put none,
-  and run 33, whose flow times `clk_scan` again, put none either. Run 31's
+  and runs 33 and 35, whose flow times `clk_scan` again, put none either. Run 31's
   zero counts for nothing, since its flow timed no `clk_scan` path.
 - Mutants: bars met (27 of 30, 17 of 20 in control, one proved equivalent).
   Survivors and their answers are in `doc/verification.rst`.
