@@ -43,11 +43,12 @@ eco           11 min 17 s on the routed database's own extraction: setup
                           needed, so the ECO left the database as routed
 finish        15 min 8 s  fill, final report (13 min 15 s) and GDS
 ir_sources    7 s         the chip's M8 crossings as the IR feed points
-signoff       --          ``signoff run signoff/pst.toml -j 10 --record``,
-                          started at 07:44:23 UTC; running when these
-                          figures were committed (below)
+signoff       50 min 29 s ``signoff run signoff/pst.toml -j 10 --record``,
+                          07:44:23 to 08:34:52 UTC (below)
 sum to the    4 h 54 min  synthesis to ``finish`` (run 33: 4 h 8 min)
 GDS
+sum to the    5 h 45 min  synthesis to the end of the sign-off run (run 33:
+verdict                   5 h 17 min)
 ============= =========== =================================================
 
 Every figure up to the tree equals run 34's, so the flow repeats itself
@@ -70,25 +71,20 @@ pictures. No input of any step changed.
 Sign-off
 ========
 
-The sign-off run had not ended when this record was committed, so there is
-no verdict line. Of its checks, these had reported (``build/signoff_run.log``,
-cut into ``runs/reports/35-release-excerpts.txt`` by
-``scripts/release_excerpts.py`` while the sign-off run and ``make
-measure-power`` were still running, so its console and power sections stop
-where those files stood): lock, size, bench (17
-of 17), design, placement, structure, coverage, crossings, mutants (same
-six survivors), equiv, grid, lvs (7 of 7, no short), electrical,
-parasitics, slack (45 of 45), corners, macros, gatesim, power, exceptions,
-constrained, sdc, rtl and drc passed; clocks failed:
+The sign-off run ended after 50 min 29 s with ``SIGNOFF FAIL pst (not
+signed off): 27 passed; failed: clocks; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`` (``build/signoff_run.log``, cut into
+``runs/reports/35-release-excerpts.txt`` by ``scripts/release_excerpts.py``;
+its figures in ``runs/signoff.csv``). Every check but clocks passed: slack
+(45 of 45), routing (6 of 6), lvs (7 of 7, no short), drc, ir (0.67% on
+VDD, 0.72% on VSS), electrical, bench (17 of 17), mutants (the same six
+survivors), rtl, equiv and gatesim among them. Clocks failed:
 
 ::
 
   FAIL  clocks       11 of 13 items passed, 2289 s
           fail slew/func/TT: 69.342 ps (at most 60), u_coef.coarse_pending$_SDFFE_PP0P_/CLK; 2 of 12254 pins over
           fail slew/shift/TT: 69.342 ps (at most 60), u_coef.coarse_pending$_SDFFE_PP0P_/CLK; 2 of 12254 pins over
-
-routing and ir had not reported. The sign-off run is therefore a FAIL
-whatever they give.
 
 The two pins are ``u_coef.coarse_pending`` (69.34 ps at TT, 73.97 ps at SS,
 68.25 ps at FF) and ``u_ctrl.writeback_pending`` (67.95 ps at TT), from
@@ -145,8 +141,10 @@ SLVT share                       6.37% of cells, 7.51% of area
 scheduled offsets                the table in the integration notes,
                                  *Scheduled offsets*; every pin within
                                  +/-150 ps at SS and at FF
-idle power, scan shift,          not finished when this record was committed
-hand-off views
+idle power                       27.45% of full load at SS (5.830 of 21.242
+                                 mW, limit 15%, missed); 13.68% at TT (3.054 of
+                                 22.317 mW)
+scan shift, hand-off views       not finished when this record was committed
 ================================ =============================================
 
 Offsets

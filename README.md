@@ -20,8 +20,8 @@ unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
 **Status: the extrapolator mend is in the RTL and laid out (release run
-35); that layout fails sign-off's clock slew at two register clock pins, and
-its sign-off run had not ended when these figures were committed.** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
+35), which ended `SIGNOFF FAIL pst (not signed off): 27 passed; failed:
+clocks`: clock slew at two register clock pins.** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
 used to leave unnormalized (type 0 at twice `u_raw`, type 1 off unit
 length through the burst context). The extrapolator now shifts the four
 parts by a common power of two before it normalizes, and a zero entry
@@ -50,7 +50,7 @@ recovery relaxed every path to it; the flow now maps with one round
 | detailed route | -- | -- | 0 violations after 1 h 57 min (peak 43.8 GB) |
 | ECO, on the routed extraction | +18.0 ps | +5.3 ps at FF | no swap needed; run 33 read -1.5 ps of setup here |
 | final stage | -- | -- | GDS written 4 h 54 min after the start |
-| sign-off run | +18.0 ps | +6.0 ps at FF | clocks fail: clock slew 69.3 ps at TT on 2 of 12,254 register clock pins (limit 60); 24 checks pass, slack, lvs and drc among them; routing and ir had not finished when these figures were committed |
+| sign-off run | +18.0 ps | +6.0 ps at FF | `SIGNOFF FAIL`, 27 passed; clocks fail: clock slew 69.3 ps at TT on 2 of 12,254 register clock pins (limit 60) |
 
 Up to the ECO, the setup and hold figures are the flow's view
 (`flow/route_repair.tcl`, `flow/eco.tcl`): the flow SDC, both corners in
@@ -80,7 +80,7 @@ pst: 28 passed`, setup +4.0 ps and hold +1.6 ps
 (`runs/reports/27-signoff-whole.txt`), but it was assembled from stages at
 four commits, and its extrapolator is the one before the mend. The tag `v1.0` is not set, since
 no release run has been signed off. `runs/signoff.csv` holds the last
-recorded whole run, run 33's; run 27's figures are in that file at
+recorded whole run, run 35's; run 27's figures are in that file at
 commit 3a2d4c2.
 
 ## Targets
@@ -98,19 +98,19 @@ beside run 33, the last release run before the mend (`runs/33-release-run.rst`):
 | hold and removal | slack 0 or more | hold +6.0 ps at FF in func and shift (`u_ctrl.u_slots.queue[6][28]` to `u_grant.event_time[13]/SI`); removal in shift +31.1 ps at FF, +58.3 ps at SS (`rst_n` to the reset synchroniser) | func +1.9 ps; shift removal -6.3 ps, hold -3.7 ps | whole `signoff run` | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` (electrical, 13 of 13) | met |
 | clock slew | 60 ps at most | 69.34 ps at TT at `u_coef.coarse_pending` and 67.95 ps at `u_ctrl.writeback_pending` (73.97 ps at SS); both hang on one leaf net whose buffer lies 64 to 80 um away | 60.75 ps at one register's clock pin at TT | whole `signoff run` (clocks) | missed by 9.3 ps |
-| detailed route, DRC, LVS | no violation | router 0 violations; lvs passes (7 of 7); drc passes (3 of 3); the routing check had not finished when these figures were committed | router 0; one short VSS to `net23462` | whole `signoff run` | LVS and DRC met; routing open |
+| detailed route, DRC, LVS | no violation | router 0 violations; routing (6 of 6), lvs (7 of 7, no short) and drc (3 of 3) pass | router 0; one short VSS to `net23462` | whole `signoff run` | met |
 | `clk_dsp` insertion delay | 350 ps at most | 389.0 ps | 416.4 ps | `make measure-clock_tree` on the SPEF | open |
 | `clk_dsp` skew | 80 ps at most | 72.1 ps (316.9 to 389.0 ps) | 61.3 ps | as above | met |
 | scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -103.8 to -84.3 ps at SS (planned -100), setup of their reads +45.7 ps (-67.3 without); buffer SRAMs -73.4 to -64.9 ps (planned -60), hold at their inputs +25.7 ps at FF (-30.2 without) | cache -131.8 to -67.9 ps; buffer -84.9 to -68.6 ps | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
 | hold buffers | 10% of cell area at most | 3.46% (604.6 of 17,468.6 um2) | 4.01% | `make measure-hold_buffers` | met |
-| idle power | 15% of full load at most, at SS | not finished when these figures were committed | 27.87% at SS | `make measure-power` | open (run 33: missed) |
+| idle power | 15% of full load at most, at SS | 27.45% at SS (5.830 of 21.242 mW); 13.68% at TT (3.054 of 22.317 mW) | 27.87% at SS | `make measure-power` | open |
 | SLVT share | 28% of cells at most | 6.37% (7.51% of area) | 7.68% | `make measure-slvt_share` | met |
 | outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.22% | 54.20% | `make measure-utilization` | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | `flow/config.mk` | met |
-| static IR drop | 3% a rail at most | not finished when these figures were committed | 0.74% on VDD, 0.68% on VSS | whole `signoff run` | open |
-| placed cells | about 50,000 planned | 124,554 synthesized at S = 1 | 128,677 synthesized | whole `signoff run` (size) | plan corrected, see the specification's Size |
+| static IR drop | 3% a rail at most | 0.67% on VDD, 0.72% on VSS, fed at the chip's M8 crossings | 0.74% on VDD, 0.68% on VSS | whole `signoff run` | met |
+| placed cells | about 50,000 planned | 124,538 synthesized at S = 1 (sign-off's count) | 128,677 synthesized | whole `signoff run` (size) | plan corrected, see the specification's Size |
 | scan | 16 chains, 15 balanced within 5% | not run when these figures were committed | 15 chains of 800 flops and one of 244 | `make scan-shift` | open |
-| wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | 4 h 54 min to the GDS; the sign-off run began 4 h 55 min after the start and had not ended when these figures were committed | 5 h 34 min to the end | `build/stage_times.txt` | missed |
+| wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | 4 h 54 min to the GDS, 5 h 45 min to the verdict (the sign-off run 50 min) | 5 h 34 min to the end | `build/stage_times.txt` | missed |
 
 ## Open items
 
@@ -123,10 +123,9 @@ beside run 33, the last release run before the mend (`runs/33-release-run.rst`):
   put them there; the flow has no clock slew check tighter than the
   Liberty limits, so nothing repaired it. Next: split that leaf by an ECO
   on the routed database (a buffer beside the far registers) or give the
-  tree hook a clock slew limit, then the sign-off run again. Its routing
-  and ir checks had not finished when these figures were committed, and
-  every check that had finished passed but clocks: setup +18.0 ps at SS,
-  hold +6.0 ps at FF, removal +31.1 ps, lvs without a short, drc.
+  tree hook a clock slew limit, then the sign-off run again. Every other
+  check passed: setup +18.0 ps at SS, hold +6.0 ps at FF, removal +31.1
+  ps, routing, lvs without a short, drc and ir.
 - Run 33's M4 short (`VSS` to a signal net, not reported by the detailed
   route) has no found cause; run 35's lvs found no short.
 - Clock tree (DR-09): insertion 389.0 ps in run 35, 416.4 ps in run 33
