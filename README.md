@@ -137,7 +137,8 @@ beside run 33, the last release run before the mend (`runs/33-release-run.rst`):
   buffers from the start with gate balancing (runs 30 and 31). The
   reset synchroniser's clock path in run 31 runs through seven of the
   builder's delay buffers after the mux (`runs/reports/31-release-excerpts.txt`).
-- Idle power at SS: 27.86% of full load in run 31 (5.963 of 21.403 mW) and
+- Idle power at SS: 27.45% of full load in run 35 (5.830 of 21.242 mW),
+  27.86% in run 31 (5.963 of 21.403 mW) and
   in run 27, against 15%; 13.86% at TT. Leakage at 100 C and the clock
   that stays on between bursts (1.487 mW of idle power in the ungated tree
   below `u_dsp_mux`, run 27) make it. A study on run 30's database (run
