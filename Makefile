@@ -59,15 +59,11 @@ eco: $(ECO_REPORT)
 
 # An ECO route that stops with DRT-1231 is run again, up to three times,
 # once flow/eco_open_pins.tcl has taken the wires off the nets it names.
-# flow/eco_trim.tcl then slows the clock slew repair's leaf buffers where
-# the routed extraction shows hold misses from their registers.
-$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/eco_timing.tcl \
-  flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
-	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
-	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
-	$(FLOW_RUN) flow/eco_extract.tcl 2>&1 | tee $@.partial
-	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee -a $@.partial
-	for attempt in 1 2 3; do \
+# flow/eco_trim.tcl then slows the clock slew repair's buffers where
+# the routed extraction shows hold misses, and flow/eco_hold.tcl puts hold
+# buffers in front of the inputs that still miss; when it adds any, the
+# ECO route runs again on their nets.
+ECO_ROUTE = for attempt in 1 2 3; do \
 	  $(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee $@.route; status=$$?; cat $@.route >> $@.partial; \
 	  [ $$status = 0 ] && break; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $@.route); \
@@ -75,7 +71,18 @@ $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl 
 	  . $(FLOW_OBJECTS)/vars.sh && PST_ECO_OPEN_PINS="$$pins" openroad -no_init -no_splash -exit flow/eco_open_pins.tcl 2>&1 \
 	    | tee -a $@.partial || exit 1; \
 	done
+
+$(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/eco_hold.tcl \
+  flow/eco_timing.tcl flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
+	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
+	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
+	rm -f $(ROUTE_RESULTS)/5_2_route_eco_after.spef
+	$(FLOW_RUN) flow/eco_extract.tcl 2>&1 | tee $@.partial
+	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee -a $@.partial
+	$(ECO_ROUTE)
 	$(FLOW_RUN) flow/eco_trim.tcl 2>&1 | tee -a $@.partial
+	$(FLOW_RUN) flow/eco_hold.tcl 2>&1 | tee -a $@.partial
+	if [ -s $(ROUTE_RESULTS)/5_2_route_eco_hold.txt ]; then $(ECO_ROUTE); fi
 	rm -f $@.route
 	mv $@.partial $@
 

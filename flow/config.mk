@@ -193,11 +193,15 @@ export PST_ECO_HOLD_MARGIN = 0
 # have 30 ps of setup slack to spare
 export PST_ECO_HOLD_SWAP_TARGET = 3
 export PST_ECO_HOLD_SWAP_SETUP = 30
+# Inputs still under PST_ECO_HOLD_SWAP_TARGET after the ECO route and its
+# trim get one hold buffer each, of the kind the flow's hold repair uses,
+# where setup keeps PST_ECO_HOLD_SWAP_SETUP ps (flow/eco_hold.tcl)
+export PST_ECO_HOLD_BUFFER = BUFx2_ASAP7_75t_L
 export PST_ECO_CAP_MARGIN = 5
 export PST_ECO_SLEW_MARGIN = 5
 export PST_ECO_ITERATIONS = 100
 # Registers whose clock slew on the routed extraction exceeds 55 ps at the
-# slow corner get a leaf buffer of their own, of the tree builder's smallest
+# slow corner get a buffer of their own, driven by their leaf net, of the tree builder's smallest
 # size, if they lie within 60 um of each other (flow/eco_clock.tcl)
 export PST_ECO_CLOCK_SLEW = 55
 export PST_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL

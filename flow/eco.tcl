@@ -135,7 +135,7 @@ if {$design_repair} {
   pst_repair_hold $::env(PST_ECO_HOLD_MARGIN) eco
 }
 
-# Give the registers found above a leaf buffer of their own, last, since the
+# Give the registers found above a buffer of their own, last, since the
 # nets it changes lose their parasitics (flow/eco_clock.tcl)
 set clock_nets [pst_eco_clock_apply $clock_groups]
 

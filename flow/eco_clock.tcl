@@ -4,10 +4,14 @@
 # leaf net: in release run 35 the leaf buffer of clknet_leaf_7_clk_dsp_root_regs
 # stood at x 88 um, 26 of its registers within 13 um of it and four at x 123
 # to 168 um, which sign-off read at up to 69.3 ps of clock slew at the
-# typical corner (limit 60 ps). This step gives such registers a leaf buffer
-# of their own beside them, a sibling of their old leaf buffer: it is driven
-# by the net that drives the old leaf buffer, so the registers keep the same
-# number of tree stages.
+# typical corner (limit 60 ps). This step gives such registers a buffer of
+# their own beside them, driven by their old leaf net: the leaf wire then
+# ends at one buffer input, and the buffer's short net gives the registers a
+# sharp edge. The registers get one tree stage more, so their clock comes a
+# buffer's delay later than on the old wire's end, where a sibling of the
+# leaf buffer, driven from the net above it, brought it about 29 ps earlier
+# at the fast corner and took the scan paths launched there below hold
+# (run 36).
 #
 # A register clock pin is taken when its slew on the routed extraction,
 # the largest over the flow's corners (the slow one), exceeds
@@ -23,9 +27,9 @@
 # their parasitics, so timing read after it is not the routed timing:
 # flow/eco.tcl applies it after every timing repair, takes the wires off the
 # changed nets, and flow/eco_route.tcl routes them again and reports the
-# timing on their new extraction. The new buffers bring their registers'
-# clock earlier; flow/eco_trim.tcl gives them a slower threshold where the
-# paths from those registers then miss hold.
+# timing on their new extraction. flow/eco_trim.tcl then tries slower
+# thresholds on the new buffers and their driver where that extraction
+# shows hold misses.
 
 # Register clock pins over the bound, as a dict from net name to a list of
 # {iterm slew} pairs
@@ -72,8 +76,8 @@ proc pst_eco_clock_find {} {
   return $groups
 }
 
-# Give each net's registers over the bound a leaf buffer of their own; returns
-# the nets changed
+# Give each net's registers over the bound a buffer of their own, driven by
+# their old leaf net; returns the nets changed
 proc pst_eco_clock_apply {groups} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -91,14 +95,9 @@ proc pst_eco_clock_apply {groups} {
     if {$driver eq "NULL"} {
       error "pst eco clock: net $net_name has no driver"
     }
-    set driver_inst [$driver getInst]
-    set driver_master [[$driver_inst getMaster] getName]
+    set driver_master [[[$driver getInst] getMaster] getName]
     if {![regexp {^BUF} $driver_master]} {
       error "pst eco clock: $net_name is driven by $driver_master, not a buffer"
-    }
-    set parent [[$driver_inst findITerm A] getNet]
-    if {$parent eq "NULL"} {
-      error "pst eco clock: leaf buffer [$driver_inst getName] has no input net"
     }
 
     # The new buffer stands at the centre of the registers it takes
@@ -129,7 +128,7 @@ proc pst_eco_clock_apply {groups} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $new_net
     foreach entry $entries {
       lassign $entry iterm slew
@@ -139,8 +138,8 @@ proc pst_eco_clock_apply {groups} {
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $net_name $name]
     }
     puts [format "pst eco clock: %s (%s) driven by %s, at %.2f %.2f um, span %.1f um" \
-      $name [$master getName] [$parent getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $span]
-    lappend changed $net $parent $new_net
+      $name [$master getName] $net_name [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $span]
+    lappend changed $net $new_net
     lappend added $buffer
     incr index
   }

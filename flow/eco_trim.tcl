@@ -1,20 +1,22 @@
-# Hold trim of the clock slew repair's leaf buffers on the routed database
+# Hold trim of the clock slew repair's buffers on the routed database
 #
-# A register that flow/eco_clock.tcl moves from a long leaf wire to a leaf
-# buffer of its own gets its clock earlier, so paths launched from it lose
-# hold slack. In run 36 the two scan paths from the moved registers
-# u_ctrl.writeback_pending and u_coef.coarse_pending read -5.0 and -0.5 ps of
-# hold at the fast corner on the ECO route's extraction, against +24.5 and
-# +28.8 ps before the repair.
+# The clock slew repair (flow/eco_clock.tcl) moves its registers' clock by
+# the difference between their old leaf wire's delay and the new buffer's,
+# and the hold slacks of the paths to and from them move with it. In run 36,
+# where the new buffer was driven from the net above the leaf buffer, the
+# registers' clock came about 29 ps earlier at the fast corner, and the two
+# scan paths from u_ctrl.writeback_pending and u_coef.coarse_pending read
+# -5.0 and -0.5 ps of hold on the ECO route's extraction, against +24.5 and
+# +28.8 ps before the repair; this trim raised the worst to -0.4 ps.
 #
 # While the worst hold slack at either corner lies under
-# PST_ECO_HOLD_SWAP_TARGET ps, each new leaf buffer and then the tree buffer
+# PST_ECO_HOLD_SWAP_TARGET ps, each new buffer and then the tree buffer
 # that drives it move one threshold slower at a time (SLVT to LVT; the
 # database holds no RVT cells), which keeps footprints, pins and wires. A
 # step is kept only if it raises the worst hold slack, keeps every register
 # clock slew within PST_ECO_CLOCK_SLEW ps and setup at the slow corner at
 # PST_ECO_SETUP_MARGIN ps or more; otherwise the cell is taken back and the
-# next one tried. Slowing the driving tree buffer delays its other leaves
+# next one tried. Slowing the driving buffer delays its other sinks
 # too, which the design-wide slacks take in. The
 # database is read without extraction (flow/eco_route.tcl wrote it ahead of
 # its own), so writing it back keeps the router's patches.
@@ -33,7 +35,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {$buffers eq {}} {
-  puts "pst eco trim: no leaf buffer of the clock slew repair, database left as it is"
+  puts "pst eco trim: no buffer of the clock slew repair, database left as it is"
   exit
 }
 set spef $::env(RESULTS_DIR)/5_2_route_eco_after.spef
@@ -90,7 +92,7 @@ proc pst_trim_slower {name} {
   return $slower
 }
 
-# The cells to slow: each new leaf buffer, then the tree buffer that drives it
+# The cells to slow: each new buffer, then the tree buffer that drives it
 set cells {}
 foreach buffer $buffers {
   lappend cells $buffer
