@@ -60,9 +60,10 @@ eco: $(ECO_REPORT)
 # An ECO route that stops with DRT-1231 is run again, up to three times,
 # once flow/eco_open_pins.tcl has taken the wires off the nets it names.
 # flow/eco_trim.tcl then slows the clock slew repair's buffers where
-# the routed extraction shows hold misses, and flow/eco_hold.tcl puts hold
-# buffers in front of the inputs that still miss; when it adds any, the
-# ECO route runs again on their nets.
+# the routed extraction shows hold misses, flow/eco_hold.tcl puts hold
+# buffers in front of the inputs that still miss, and flow/eco_markers.tcl
+# takes the wires off nets that the route left with a marker of their own;
+# when either changes a net, the ECO route runs again.
 ECO_ROUTE = for attempt in 1 2 3; do \
 	  $(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee $@.route; status=$$?; cat $@.route >> $@.partial; \
 	  [ $$status = 0 ] && break; \
@@ -73,7 +74,7 @@ ECO_ROUTE = for attempt in 1 2 3; do \
 	done
 
 $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/eco_hold.tcl \
-  flow/eco_timing.tcl flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
+  flow/eco_markers.tcl flow/eco_timing.tcl flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
 	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
 	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
 	rm -f $(ROUTE_RESULTS)/5_2_route_eco_after.spef
@@ -82,7 +83,8 @@ $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl 
 	$(ECO_ROUTE)
 	$(FLOW_RUN) flow/eco_trim.tcl 2>&1 | tee -a $@.partial
 	$(FLOW_RUN) flow/eco_hold.tcl 2>&1 | tee -a $@.partial
-	if [ -s $(ROUTE_RESULTS)/5_2_route_eco_hold.txt ]; then $(ECO_ROUTE); fi
+	$(FLOW_RUN) flow/eco_markers.tcl 2>&1 | tee -a $@.partial
+	if [ -s $(ROUTE_RESULTS)/5_2_route_eco_hold.txt ] || [ -s $(ROUTE_RESULTS)/5_2_route_eco_markers.txt ]; then $(ECO_ROUTE); fi
 	rm -f $@.route
 	mv $@.partial $@
 

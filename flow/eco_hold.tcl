@@ -80,6 +80,11 @@ if {[dict size $ends] == 0} {
   exit
 }
 
+# New nets need guides for the detailed route: incremental global routing
+# gives the nets that the insertions change new guides at its end, as in
+# flow/eco.tcl (without them the route left the new nets unrouted)
+global_route -start_incremental
+
 set added {}
 set changed_nets {}
 set left 0
@@ -154,6 +159,7 @@ foreach inst $held {
 }
 check_placement -verbose
 global_connect
+global_route -end_incremental -resistance_aware
 foreach buffer $added {
   lassign [$buffer getLocation] x y
   puts [format "pst eco hold: %s placed at %.3f %.3f um" [$buffer getName] \
