@@ -11,14 +11,14 @@
 # For each marker whose sources are signal nets only, with no supply net,
 # instance or obstruction among them, it takes the wires off those nets, so
 # that the next route lays them anew instead of repairing them in place.
-# Metal spacing markers on M1 and M2 are left alone: in runs 36 and 37 all
-# 657 of them lay at pin access beside a clock net of the tree's
-# non-default rule, 619 against a supply rail and 38 against another net,
-# run 35's route of the same layout had left none, and sign-off's routing
-# check listed none of them in run 36. The nets go to 5_2_route_eco_markers.txt; the Makefile runs the
-# ECO route again when this list or flow/eco_hold.tcl's is not empty. The
-# database is the hold step's when that step added buffers, else the ECO
-# route's.
+# Metal spacing markers on M1 and M2 are left alone: in run 37 each of the
+# 657 named a clock net of the tree's non-default rule, against a supply
+# rail (571), an instance's shape (49) or another net (37); run 35's route
+# of the same layout had left none, and sign-off's routing check listed
+# none of run 36's 657 such markers. The nets go to
+# 5_2_route_eco_markers.txt; the Makefile runs the ECO route again when
+# this list or flow/eco_hold.tcl's is not empty. The database is the hold
+# step's when that step added buffers, else the ECO route's.
 
 set list_file $::env(RESULTS_DIR)/5_2_route_eco_markers.txt
 file delete -force $list_file
