@@ -226,10 +226,11 @@ row keeps run 35's figure:
   (`flow/eco_markers.tcl`). Why
   the router reads hundreds of markers on a database that its own route
   had left clean was not found. The cause of DRT-1231 was not found.
-- The hand-off views and the integration notes' figures are run 27's
-  (`doc/integration.rst`). Run 33's views were built and read back by
-  `make handoff-check`, which passed every view; the port comparison and the
-  insertion from the ports were not rerun on them.
+- The integration notes' figures are run 27's (`doc/integration.rst`),
+  the design of record. Run 37's views were built from its final database
+  and read back by `make handoff-check`, which passed all 11 checks (GDS,
+  abstract, netlist, both SPEFs, both SDCs, four models); the port
+  comparison and the insertion from the ports were not rerun on them.
 - The Liberty models' earliest clock-to-output is 24.1 to 46.3 ps later
   than the flat block's (`make handoff-compare`, run 27), so hold from
   `coef_*` and `scan_out*` is timed flat at the top or keeps that margin.
