@@ -6,9 +6,11 @@ Run 36 (``runs/36-clock-slew-eco.rst``) cleared release run 35's clock slew
 miss but ended ``SIGNOFF FAIL`` on hold (-0.40 ps at FF) and on one router
 marker: its repair drove the new buffer from the net above the leaf
 buffer, so the four moved registers' clock came about 29 ps earlier at FF.
-Run 37 is ``make eco`` on release run 35's routed database again (restored
-from the copy kept before run 36, in run 35's build folder on the same
-machine, at 14 threads), with the repair's buffer driven by the old leaf
+Run 37 is ``make eco`` on release run 35's routed database again (the
+build's ``5_2_route_drt.odb``, which run 36 had left as it was and which
+equals the copy kept before run 36 byte for byte), in run 35's build
+folder on the same machine, at 14 threads, with the repair's buffer driven
+by the old leaf
 net (commit bc39e37), followed by the final stage and the whole sign-off
 run. The stages before the ECO are run 35's (flow inputs unchanged up to
 the route).
@@ -79,12 +81,15 @@ first ECO route's database, and the ECO route's command then ran again:
     pst eco hold: 3 hold buffers added, 0 endpoints left to sign-off, 6 nets to route again
     pst eco markers: clknet_leaf_7_clk_dsp_root_regs (Lef58CutSpacingTable on V5), wires taken off
 
-Three starts of this step did not reach the final stage. The first hold
-step gave the new nets no guides, and its route (two passes, 33 min) left
-them unrouted and wrote nothing; it did keep the V5 marker on the leaf net
-through both passes. A first marker step also took the 37 net-to-net
-spacing markers on M1 and M2 and chose 61 nets, clock roots among them; it was
-stopped before its route, and the hold step ran again.
+Three starts of these steps did not reach the final stage. The first hold
+step stopped on its call of ``insert_buffer``, which wants one Liberty
+cell where each corner's library holds one (STA-0116), before it changed
+anything. The second gave the new nets no guides, and its route (two
+passes, 33 min) left them unrouted and wrote nothing; it did keep the V5
+marker on the leaf net through both passes. A first marker step, after the
+third hold step, also took the 37 net-to-net spacing markers on M1 and M2
+and chose 61 nets, clock roots among them; it was stopped before its
+route, and the hold step ran again.
 
 The route (``make eco``'s command, 18:40 to 19:24 UTC with extraction and
 reports) laid the seven nets, the leaf net among them:

@@ -84,7 +84,7 @@ at SS; insertion fell to 378.9 ps and skew to 62.0 ps. Routed picture
 `runs/images/routed-36.png`, excerpts `runs/reports/36-eco-excerpts.txt`.
 
 Run 37 (`runs/37-leaf-clock-eco.rst`, commits bc39e37 and a250598, run
-35's build folder, run 35's routed database restored) drives the repair's
+35's build folder and run 35's routed database) drives the repair's
 buffer from the old leaf net instead, so the four registers hang one stage
 below it. Clock slew stays met (55.03 ps at TT at an SRAM pin, 39.3 ps at
 the worst flop), and the paths launched from them keep their hold, but the
