@@ -63,7 +63,9 @@ eco: $(ECO_REPORT)
 # the routed extraction shows hold misses, flow/eco_hold.tcl puts hold
 # buffers in front of the inputs that still miss, and flow/eco_markers.tcl
 # takes the wires off nets that the route left with a marker of their own;
-# when either changes a net, the ECO route runs again.
+# when either changes a net, the ECO route runs again. flow/eco_cuts.tcl
+# then mends cut spacing at one-track jogs that the last route left, on the
+# routed wire (flow/eco_cuts_check.tcl runs the router's checker for it).
 ECO_ROUTE = for attempt in 1 2 3; do \
 	  $(FLOW_RUN) flow/eco_route.tcl 2>&1 | tee $@.route; status=$$?; cat $@.route >> $@.partial; \
 	  [ $$status = 0 ] && break; \
@@ -74,10 +76,11 @@ ECO_ROUTE = for attempt in 1 2 3; do \
 	done
 
 $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl flow/eco_clock.tcl flow/eco_route.tcl flow/eco_trim.tcl flow/eco_hold.tcl \
-  flow/eco_markers.tcl flow/eco_timing.tcl flow/eco_open_pins.tcl flow/port_timing.tcl flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
+  flow/eco_markers.tcl flow/eco_cuts.tcl flow/eco_cuts_check.tcl flow/eco_timing.tcl flow/eco_open_pins.tcl flow/port_timing.tcl \
+  flow/hold_repair.tcl $(FLOW_OBJECTS)/vars.sh
 	if [ ! -e $@ ] || [ $(ROUTE_RESULTS)/5_2_route.odb -nt $@ ]; then \
 	  cp $(ROUTE_RESULTS)/5_2_route.odb $(ROUTE_RESULTS)/5_2_route_drt.odb; fi
-	rm -f $(ROUTE_RESULTS)/5_2_route_eco_after.spef
+	rm -f $(ROUTE_RESULTS)/5_2_route_eco_after.spef $(FLOW_REPORTS)/5_route_eco_drc.rpt
 	$(FLOW_RUN) flow/eco_extract.tcl 2>&1 | tee $@.partial
 	$(FLOW_RUN) flow/eco.tcl 2>&1 | tee -a $@.partial
 	$(ECO_ROUTE)
@@ -85,6 +88,7 @@ $(ECO_REPORT): $(ROUTE_RESULTS)/5_2_route.odb flow/eco_extract.tcl flow/eco.tcl 
 	$(FLOW_RUN) flow/eco_hold.tcl 2>&1 | tee -a $@.partial
 	$(FLOW_RUN) flow/eco_markers.tcl 2>&1 | tee -a $@.partial
 	if [ -s $(ROUTE_RESULTS)/5_2_route_eco_hold.txt ] || [ -s $(ROUTE_RESULTS)/5_2_route_eco_markers.txt ]; then $(ECO_ROUTE); fi
+	$(FLOW_RUN) flow/eco_cuts.tcl 2>&1 | tee -a $@.partial
 	rm -f $@.route
 	mv $@.partial $@
 

@@ -122,7 +122,7 @@ def main():
 
     eco = read(build / "flow" / "reports" / "asap7" / "pst" / "base" / "5_eco.txt")
     out.append("## ECO (5_eco.txt, lines of flow/eco.tcl, flow/eco_clock.tcl, flow/eco_route.tcl, flow/eco_trim.tcl, flow/eco_hold.tcl and flow/eco_markers.tcl)")
-    out += [line for line in eco if line.startswith(("pst eco:", "pst eco clock:", "pst eco trim:", "pst eco hold:", "pst eco markers:", "pst hold:", "pst sdc:"))]
+    out += [line for line in eco if line.startswith(("pst eco:", "pst eco clock:", "pst eco trim:", "pst eco hold:", "pst eco markers:", "pst eco cuts:", "pst hold:", "pst sdc:"))]
     out.append("")
 
     out.append("## Power at SS and TT (make measure-power, build/measure/power.txt: its own lines)")
