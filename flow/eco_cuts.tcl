@@ -1,21 +1,23 @@
 # Cut spacing at one-track jogs, mended on the routed wire
 #
 # The last ECO route can leave a cut spacing marker between the two cuts of
-# a jog from one track of a horizontal layer to the next one: the wire comes
-# along track A, steps down through a via, runs one pitch on the vertical
-# layer below and steps up through a second via onto track B. On V5 the two
+# a jog from one track of a layer to the next one: the wire comes along
+# track A, steps down through a via, runs one pitch on the layer below and
+# steps up through a second via onto track B. On V5 the two
 # cuts of such a jog are 64 nm apart and their gap is 32 nm, under the
 # 34 nm of the layer's spacing table; run 37 left one of these on
 # clknet_leaf_7_clk_dsp_root_regs, and the router lays that net the same way
-# each time it routes it.
+# each time it routes it. Run 36 left one on V6 (M6 to M7) on
+# clknet_1_0_0_clk_dsp_root_regs.
 #
 # This step reads the last ECO route's marker report (5_route_eco_drc.rpt).
 # For each cut spacing marker that names one signal net alone and lies
 # between two cuts of that net joined by such a jog, it moves one of the two
-# horizontal pieces onto the other's track, from its far end: the vertical
-# piece there is lengthened or shortened to the new track, its via goes with
-# it, and the jog with its two vias goes away. Either piece may be the one
-# that moves; the first whose result passes the checks below is kept.
+# pieces on the upper layer onto the other's track, from its far end: the
+# pieces of the lower layer there are lengthened or shortened to the new
+# track, the via and patches there go with it, and the jog with its two
+# vias goes away. Either piece may be the one that moves; the first whose
+# result passes the checks below is kept.
 # Each change is checked before it is kept:
 # - the router's own checker (drt::check_drc) over the changed region, 2 um
 #   around it, finds the marker gone and no marker that it did not find
@@ -316,9 +318,11 @@ proc pst_cuts_move {items jog vmove vkeep lower upper axis} {
   if {$s1 * $s2 >= 0} {
     return [list fail "the pieces on $upper do not run away from each other"]
   }
-  # the far end: one via down to the lower layer and one lower piece, nothing else
+  # the far end: one via down to the lower layer, pieces on the lower layer
+  # that run across the tracks, and patches; nothing else
   set farvia {}
-  set farseg {}
+  set farsegs {}
+  set farrects {}
   set i 0
   foreach item $items {
     if {$i != $moved && [pst_cuts_at $item $far]} {
@@ -326,22 +330,25 @@ proc pst_cuts_move {items jog vmove vkeep lower upper axis} {
       if {$kind eq "via" && [lindex $item 4] eq [lindex $items $vmove 4]} {
         lappend farvia $i
       } elseif {$kind eq "seg" && $layer eq $lower} {
-        lappend farseg $i
+        set g [pst_cuts_other_end $item $far]
+        if {[lindex $g $along] != [lindex $far $along]} {
+          return [list fail "a piece on $lower at the far end $far does not cross the tracks"]
+        }
+        lappend farsegs $i
+      } elseif {$kind eq "rect" && $layer in [list $lower $upper]} {
+        lappend farrects $i
       } else {
         return [list fail "another shape at the far end $far"]
       }
     }
     incr i
   }
-  if {[llength $farvia] != 1 || [llength $farseg] != 1} {
-    return [list fail "the far end $far is not one via and one piece on $lower"]
+  if {[llength $farvia] != 1 || [llength $farsegs] == 0} {
+    return [list fail "the far end $far is not one via with pieces on $lower"]
   }
   set farvia [lindex $farvia 0]
-  set farseg [lindex $farseg 0]
-  set g [pst_cuts_other_end [lindex $items $farseg] $far]
-  if {[lindex $g $along] != [lindex $far $along] || $g eq $newfar} {
-    return [list fail "the piece on $lower at the far end does not cross the tracks"]
-  }
+  # each lower piece at the far end now ends at the via's new place; a
+  # piece that would shrink to a point goes away
   set new {}
   set i 0
   foreach item $items {
@@ -349,16 +356,19 @@ proc pst_cuts_move {items jog vmove vkeep lower upper axis} {
       # the jog, its vias and the moved piece go away
     } elseif {$i == $kept} {
       lappend new [list seg $upper [lindex $item 2] $newfar $kfar]
-    } elseif {$i == $farvia} {
+    } elseif {$i == $farvia || $i in $farrects} {
       lappend new [lreplace $item 3 3 $newfar]
-    } elseif {$i == $farseg} {
-      lappend new [list seg $lower [lindex $item 2] $g $newfar]
+    } elseif {$i in $farsegs} {
+      set g [pst_cuts_other_end $item $far]
+      if {$g ne $newfar} {
+        lappend new [list seg $lower [lindex $item 2] $g $newfar]
+      }
     } else {
       lappend new $item
     }
     incr i
   }
-  return [list ok $new [list $moved $kept $farvia $farseg $jog $vmove $vkeep]]
+  return [list ok $new [concat [list $moved $kept $farvia $jog $vmove $vkeep] $farsegs $farrects]]
 }
 
 # The router's checker over a box, in a process of its own (flow/eco_cuts_check.tcl)
