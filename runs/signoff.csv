@@ -13,7 +13,7 @@ pst,core_area_um2,51736.4
 pst,die_area_um2,54252.1
 pst,excepted_endpoints,177
 pst,exceptions,14
-pst,hold_slack_ns,0.004049
+pst,hold_slack_ns,0.004254
 pst,max_delays_ns,0.88889
 pst,pass_symbols,2048
 pst,period_ns,0.888889

@@ -121,7 +121,7 @@ def main():
     out.append("")
 
     eco = read(build / "flow" / "reports" / "asap7" / "pst" / "base" / "5_eco.txt")
-    out.append("## ECO (5_eco.txt, lines of flow/eco.tcl, flow/eco_clock.tcl, flow/eco_route.tcl, flow/eco_trim.tcl, flow/eco_hold.tcl and flow/eco_markers.tcl)")
+    out.append("## ECO (5_eco.txt, lines of flow/eco.tcl, flow/eco_clock.tcl, flow/eco_route.tcl, flow/eco_trim.tcl, flow/eco_hold.tcl, flow/eco_markers.tcl and flow/eco_cuts.tcl)")
     out += [line for line in eco if line.startswith(("pst eco:", "pst eco clock:", "pst eco trim:", "pst eco hold:", "pst eco markers:", "pst eco cuts:", "pst hold:", "pst sdc:"))]
     out.append("")
 

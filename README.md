@@ -19,20 +19,22 @@ the 12 cache SRAMs (right) and the 4 training-buffer SRAMs (left). Each
 unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
-**Status: the extrapolator mend is in the RTL and laid out (release run
-35). Run 37, the ECO stage on run 35's routed database with the clock slew
-repair driven from the leaf net and hold buffers after it, met hold (+4.0
-ps at FF) and clock slew and ended `SIGNOFF FAIL pst (not signed off): 27
-passed; failed: routing` on one V5 cut spacing on the leaf net that its
-route laid; its four moved registers also took the skew to 106.3 ps
-(limit 80).** Entries whose extrapolated length `|u_raw|^2` lies below 0.25
-used to leave unnormalized (type 0 at twice `u_raw`, type 1 off unit
-length through the burst context). The extrapolator now shifts the four
-parts by a common power of two before it normalizes, and a zero entry
-comes out as the identity (commit 6e0a0c7; the top bench's `small_entries`
-run and the unit bench's extrapolator sweep fail on the RTL before it).
-Every layout below but run 35's, run 27 and run 33 included, was built
-from the RTL before the mend.
+**Status: signed off. Run 38, the ECO stage on release run 35's routed
+database with the clock slew repair, hold buffers and a cut spacing step,
+ended `SIGNOFF PASS pst: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (commit 0fdec13 for the cut step; the
+stages before it at commits b15b46f and a250598).** Run 38 is the design of
+record. Its clock skew (106.1 ps, limit 80) and insertion delay (423.0 ps,
+limit 350) and its idle power (27.48% at SS, limit 15%) miss the project's
+own targets (see Targets and Open items). Entries whose extrapolated
+length `|u_raw|^2` lies below 0.25 used to leave unnormalized (type 0 at
+twice `u_raw`, type 1 off unit length through the burst context). The
+extrapolator now shifts the four parts by a common power of two before it
+normalizes, and a zero entry comes out as the identity (commit 6e0a0c7;
+the top bench's `small_entries` run and the unit bench's extrapolator sweep
+fail on the RTL before it). Runs 35 to 38 are built from the mended RTL;
+every layout before run 35, run 27 and run 33 included, was built from the
+RTL before the mend.
 
 The layout pass is release run 35 (`runs/35-release-run.rst`), `make
 signoff` from an empty build at commit b15b46f, whose flow reads what it
@@ -101,6 +103,19 @@ ps against 376.8 ps for the next, so skew is 106.3 ps and insertion 423.2
 ps. Routed picture `runs/images/routed-37.png`, excerpts
 `runs/reports/37-eco-excerpts.txt`.
 
+Run 38 (`runs/38-cut-step.rst`, commit 0fdec13, run 35's build folder and
+run 37's routed database) adds the ECO rule's last step, `flow/eco_cuts.tcl`.
+Run 37's V5 marker sat between the two cuts of a jog from one M6 track to
+the next (the cuts 64 nm apart, a 32 nm gap against the table's 34 nm),
+not between redundant cuts as run 37's record read it. The step moved the
+M6 piece before the jog onto the other track, and the router's checker
+read 1 marker in the region before and 0 after. The final stage and the
+whole sign-off run followed: `SIGNOFF PASS pst: 28 passed`, routing 6 of
+6 with no violation, hold +4.3 ps at FF, setup +18.0 ps at SS, clock slew
+55.03 ps at TT (an SRAM pin; 39.3 ps at the worst flop). Skew and
+insertion are run 37's (106.1 ps and 423.0 ps). Routed picture
+`runs/images/routed-38.png`, excerpts `runs/reports/38-eco-excerpts.txt`.
+
 Run 33, the last release run before the mend, ended `SIGNOFF FAIL pst (not
 signed off): 24 passed; failed: routing, lvs, slack, clocks; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`: func setup
@@ -116,79 +131,83 @@ before the tree. In run 35 the first two closed (setup +18.0 ps; shift
 removal +31.1 ps at FF and hold +6.0 ps) and lvs found no short, while the
 clock slew missed again, on another leaf net (see Open items).
 
-**Run 27 stays the design of record** for its layout and sign-off: the
-whole `signoff run --record` on its final database ended `SIGNOFF PASS
-pst: 28 passed`, setup +4.0 ps and hold +1.6 ps
-(`runs/reports/27-signoff-whole.txt`), but it was assembled from stages at
-four commits, and its extrapolator is the one before the mend. The tag `v1.0` is not set, since
-no release run has been signed off. `runs/signoff.csv` holds the last
-recorded whole run, run 37's; run 36's figures are in that file at commit
-b13c26e, run 35's at commit 836849e and run 27's at commit 3a2d4c2.
+**Run 38 is the design of record**: the whole `signoff run --record` on
+its final database ended `SIGNOFF PASS pst: 28 passed`
+(`runs/reports/38-eco-excerpts.txt`), and `runs/signoff.csv` holds its
+figures. It is assembled: release run 35's stages to the detailed route
+(`make signoff` from an empty build at b15b46f), run 37's ECO (at a250598,
+its hold and marker steps and second route run by hand with the
+Makefile's commands) and run 38's cut step (at 0fdec13, by hand with the
+Makefile's command). The ECO rule at 0fdec13 runs these steps in this
+order, but no run has yet made the design in one `make signoff`, so the
+tag `v1.0` is not set. Run 27 (`SIGNOFF PASS pst: 28 passed`, the RTL
+before the mend, assembled from stages at four commits) was the design of
+record before it; its figures are in `runs/signoff.csv` at commit 3a2d4c2,
+run 37's at commit 13be4f3, run 36's at b13c26e and run 35's at 836849e.
 
 ## Targets
 
-From run 37 (the ECO stage with the clock slew repair from the leaf net,
-hold buffers and a marker repair on release run 35's routed database,
-then the final stage and the whole sign-off run, at commit a250598;
-`runs/37-leaf-clock-eco.rst`), beside run 36 (the same stage with the
-repair's first form, at commit ffea39c; `runs/36-clock-slew-eco.rst`).
+From run 38 (the cut step on run 37's routed database, then the final
+stage and the whole sign-off run, at commit 0fdec13;
+`runs/38-cut-step.rst`), beside run 37 (the ECO stage with the clock slew
+repair from the leaf net, hold buffers and a marker repair on release run
+35's routed database, at commit a250598; `runs/37-leaf-clock-eco.rst`).
 Both start from release run 35 (`make signoff` from an empty build at
 commit b15b46f, the RTL of the extrapolator mend;
 `runs/35-release-run.rst`) and change its layout only at the repair's
-buffer, the ECO's hold buffers and the nets routed again, so the wall-time
-row keeps run 35's figure:
+buffer, the ECO's hold buffers, the nets routed again and, in run 38, one
+wire, so the wall-time row keeps run 35's figure:
 
-| target | limit | run 37 | run 36 | source | status in run 37 |
+| target | limit | run 38 | run 37 | source | status in run 38 |
 |---|---|---|---|---|---|
 | grant to extrapolated matrix | 13 cycles at most | 13 | 13 | bench (`signoff` bench, 17 of 17 items) | met |
 | gradient loop round trip | 9 cycles at most | 9 | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | 2,048 | bench run workload | met |
 | setup, `clk_dsp` 1.125 GHz | slack 0 or more | +18.0 ps at SS in func (`u_cache.u_extrap.g5_u[21]` to `u_cache.context_u_raw[29]`); shift +3,931.8 ps | +18.0 ps | whole `signoff run` (slack) | met |
-| hold and removal | slack 0 or more | hold +4.0 ps at FF in func and shift (`u_stokes.solver.w0[25]` to `u_ctrl.writeback_pending/SI`); +18.6 ps at SS; removal in shift +31.4 ps at FF, +56.8 ps at SS | hold -0.40 ps at FF | whole `signoff run` (slack, 45 of 45 items) | met |
+| hold and removal | slack 0 or more | hold +4.3 ps at FF in func and shift (`u_stokes.solver.w0[25]` to `u_ctrl.writeback_pending/SI`); +18.6 ps at SS; removal in shift +32.1 ps at FF, +56.8 ps at SS | hold +4.0 ps at FF | whole `signoff run` (slack, 45 of 45 items) | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` (electrical, 13 of 13) | met |
-| clock slew | 60 ps at most | 55.03 ps at TT at the SRAM clock pin `u_cache.g_bank[2].u_d.u_macro/clk`; 39.3 ps at the worst flop | 55.03 ps; 38.3 ps at the worst flop | whole `signoff run` (clocks, 13 of 13) | met |
-| detailed route, DRC, LVS | no violation | lvs (7 of 7) and drc (3 of 3) pass; routing 5 of 6: one V5 cut spacing (`Lef58CutSpacingTable`) on `clknet_leaf_7_clk_dsp_root_regs` at 106.812, 106.096 um, a net the ECO routed; the ECO route left 658 router markers | routing 5 of 6: one V6 cut spacing on a net the ECO routed | whole `signoff run` | missed: one marker |
-| `clk_dsp` insertion delay | 350 ps at most | 423.2 ps (the four moved registers) | 378.9 ps | `make measure-clock_tree` on the SPEF | open |
-| `clk_dsp` skew | 80 ps at most | 106.3 ps (316.9 to 423.2 ps; 376.8 ps without the four moved registers) | 62.0 ps | as above | missed |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -104 to -84 ps at SS, setup of their reads +45.7 ps (-67.3 without); buffer SRAMs -50 to -43 ps at FF, hold at their inputs +25.7 ps at FF (-30.2 without) | the same within 0.1 ps | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
+| clock slew | 60 ps at most | 55.03 ps at TT at the SRAM clock pin `u_cache.g_bank[2].u_d.u_macro/clk`; 39.3 ps at the worst flop | 55.03 ps; 39.3 ps at the worst flop | whole `signoff run` (clocks, 13 of 13) | met |
+| detailed route, DRC, LVS | no violation | routing 6 of 6, no violation; lvs (7 of 7) and drc (3 of 3) pass | routing 5 of 6: one V5 cut spacing on `clknet_leaf_7_clk_dsp_root_regs` | whole `signoff run` | met |
+| `clk_dsp` insertion delay | 350 ps at most | 423.0 ps (the four registers of the clock slew repair) | 423.2 ps | `make measure-clock_tree` on the SPEF | open |
+| `clk_dsp` skew | 80 ps at most | 106.1 ps (316.9 to 423.0 ps; the four registers of the clock slew repair are the latest) | 106.3 ps | as above | missed |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -104 to -84 ps at SS, setup of their reads +45.7 ps (-67.3 without); buffer SRAMs -50 to -43 ps at FF, hold at their inputs +25.7 ps at FF (-30.2 without) | the same | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
 | hold buffers | 10% of cell area at most | 3.46% (604.8 of 17,469.0 um2) | 3.46% | `make measure-hold_buffers` | met |
-| idle power | 15% of full load at most, at SS | 27.48% at SS (5.840 of 21.253 mW); 13.73% at TT (3.065 of 22.329 mW) | 27.44% at SS | `make measure-power` | open |
+| idle power | 15% of full load at most, at SS | 27.48% at SS (5.840 of 21.252 mW); 13.73% at TT (3.065 of 22.329 mW) | 27.48% at SS | `make measure-power` | open |
 | SLVT share | 28% of cells at most | 6.37% (7.51% of area) | 6.37% | `make measure-slvt_share` | met |
 | outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.22% | 53.22% | `make measure-utilization` | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | `flow/config.mk` | met |
-| static IR drop | 3% a rail at most | 0.67% on VDD, 0.72% on VSS, fed at the chip's M8 crossings | the same | whole `signoff run` (ir) | met |
+| static IR drop | 3% a rail at most | 0.67% on VDD, 0.72% on VSS, fed at the chip's M8 crossings | 0.67% on VDD, 0.72% on VSS | whole `signoff run` (ir) | met |
 | placed cells | about 50,000 planned | 124,538 synthesized at S = 1 (sign-off's count; run 35's synthesis) | 124,538 | whole `signoff run` (size) | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 16 chains of 12,250 flops: 15 of 800 or 801, one of 244; 1,606 bits shifted and checked, 0 errors | not run | `make scan-shift` | met |
+| scan | 16 chains, 15 balanced within 5% | 16 chains of 12,250 flops: 15 of 800 or 801, one of 244; 1,606 bits shifted and checked, 0 errors | 16 chains of 12,250 flops, 0 errors | `make scan-shift` | met |
 | wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | not a run from an empty build | not a run from an empty build | `build/stage_times.txt` | missed in run 35 (4 h 54 min to the GDS, 5 h 45 min to the verdict) |
 
 ## Open items
 
-- Release: no release run is signed off. Run 35, the layout pass of the
-  extrapolator mend, failed sign-off's clock slew at two register clock
-  pins (69.34 ps at TT against 60 ps), both on the leaf net
-  `clknet_leaf_7_clk_dsp_root_regs`, whose buffer at x 87.5 um drove 26
-  registers within 13 um of it and four more at x 122.6 to 167.9 um. The
-  ECO's clock slew repair gives those four a buffer of their own. Driven
-  from the net above the leaves (run 36) it brought their clock about 29
-  ps early at FF and missed hold by 0.40 ps; driven from the leaf net (run
-  37) it puts them at 423.2 ps at SS, 34 ps after run 35's latest register
-  (389.0 ps), and with three hold buffers in front of them hold passes
-  (+4.0 ps) but skew reads 106.3 ps against 80.
-  Their clock needs a place between the two, or the tree stage needs a
-  bound on clock slew so that no leaf reaches that far (a layout from the
-  tree stage on, about five hours). Run 37's last miss in sign-off is one
-  V5 cut spacing on the leaf net, at 106.812, 106.096 um: the route of
-  that net is the same each time it is laid, and two router passes on the
-  routed net did not mend it; the wire holds two `VIA56` cuts 64 nm apart
-  with an M5 and an M6 segment between the same points. The router's
-  other 657 markers, M1 and M2 spacing beside clock nets of the tree's
-  non-default rule, are not in sign-off's list (sign-off holds such nets
-  to the LEF's spacing).
+- Release: run 38 is signed off, but no single `make signoff` from an
+  empty build has made a signed-off design, so `v1.0` is not tagged. The
+  flow at 0fdec13 holds every step of run 38 in its order (run 35's stages,
+  then the ECO with the clock slew repair from the leaf net, the hold, marker
+  and cut steps).
+- Skew. Run 35's tree builder hung four registers 35 to 80 um from the
+  buffer of the leaf net `clknet_leaf_7_clk_dsp_root_regs`, which sign-off
+  read at 69.34 ps of clock slew at TT (limit 60). The ECO's clock slew
+  repair gives them a buffer of their own. Driven from the net above the
+  leaves (run 36) it brought their clock about 29 ps early at FF and
+  missed hold by 0.40 ps, with skew at 62.0 ps; driven from the leaf net
+  (runs 37 and 38) it puts them at 423.0 ps at SS, the latest of all, and
+  skew reads 106.1 ps against 80. The lasting fix is a bound on each
+  leaf's span or clock slew in the tree stage (a layout from the tree
+  stage on).
+- Routing. The router's 657 other markers on the ECO-routed database, M1
+  and M2 spacing beside clock nets of the tree's non-default rule, are not
+  in sign-off's list (sign-off holds such nets to the LEF's spacing); their
+  cause was not found.
 - Run 33's M4 short (`VSS` to a signal net, not reported by the detailed
   route) has no found cause; run 35's lvs found no short.
-- Clock tree (DR-09): insertion 423.2 ps in run 37, 378.9 ps in run 36,
+- Clock tree (DR-09): insertion 423.0 ps in run 38, 423.2 ps in run 37, 378.9 ps in run 36,
   389.0 ps in run 35, 416.4 ps in run 33 and 383.8 ps in run 31 (438.0 ps
-  in run 27; 431.4 ps in run 30), against 350 ps; skew 106.3 ps in run 37
+  in run 27; 431.4 ps in run 30), against 350 ps; skew 106.1 ps in run 38
+  and 106.3 ps in run 37
   (the four registers of the clock slew repair), 62.0 ps in run 36, 72.1
   ps in run 35, 61.3 ps in run 33 and 57.9 ps in run 31 (110.2 ps in run
   27). Four kinds of tree have missed 350
@@ -197,7 +216,8 @@ row keeps run 35's figure:
   buffers from the start with gate balancing (runs 30 and 31). The
   reset synchroniser's clock path in run 31 runs through seven of the
   builder's delay buffers after the mux (`runs/reports/31-release-excerpts.txt`).
-- Idle power at SS: 27.48% of full load in run 37 (5.840 of 21.253 mW),
+- Idle power at SS: 27.48% of full load in run 38 (5.840 of 21.252 mW)
+  and in run 37,
   27.45% in run 35 (5.830 of 21.242 mW),
   27.86% in run 31 (5.963 of 21.403 mW) and
   in run 27, against 15%; 13.86% at TT. Leakage at 100 C and the clock
@@ -223,14 +243,16 @@ row keeps run 35's figure:
   30 min at 14 threads, 44.4 GB at the peak), so it stops after two. Hold
   misses on that route's extraction get hold buffers and a second route
   (`flow/eco_hold.tcl`), as does a net that a marker names alone
-  (`flow/eco_markers.tcl`). Why
+  (`flow/eco_markers.tcl`); a cut spacing marker between the two cuts of a
+  one-track jog is then mended on the wire (`flow/eco_cuts.tcl`). Why
   the router reads hundreds of markers on a database that its own route
   had left clean was not found. The cause of DRT-1231 was not found.
 - The integration notes' figures are run 27's (`doc/integration.rst`),
-  the design of record. Run 37's views were built from its final database
-  and read back by `make handoff-check`, which passed all 11 checks (GDS,
-  abstract, netlist, both SPEFs, both SDCs, four models); the port
-  comparison and the insertion from the ports were not rerun on them.
+  the design of record before run 38, but for the scheduled offsets (run
+  35's, which run 38 repeats within 0.1 ps). Run 38's views were built
+  from its final database and read back by `make handoff-check`, which passed all 11 checks;
+  the port comparison and the insertion from the ports were not rerun on
+  them.
 - The Liberty models' earliest clock-to-output is 24.1 to 46.3 ps later
   than the flat block's (`make handoff-compare`, run 27), so hold from
   `coef_*` and `scan_out*` is timed flat at the top or keeps that margin.
@@ -263,7 +285,7 @@ flow, and Python 3 with NumPy and pytest. `make model` also needs rumur
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs setup by threshold swaps only, which keep every wire, takes back any other change, reports the setup and hold misses that remain for sign-off to judge (`flow/eco.tcl`), gives registers whose clock slew exceeds 55 ps at SS a buffer of their own, driven by their leaf net (`flow/eco_clock.tcl`), applies the swaps to the routed database or routes the changed nets again, two router passes at most (`flow/eco_route.tcl`), slows the new buffer and its driver by one threshold each where that keeps hold better (`flow/eco_trim.tcl`), puts a hold buffer in front of each input still under 3 ps on the route's extraction (`flow/eco_hold.tcl`), takes the wires off nets that a router marker names with no supply net or instance, M1 and M2 spacing left out (`flow/eco_markers.tcl`), and routes again when either changed a net; each step that sources the constraints again checks that its ports are timed (`flow/port_timing.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs setup by threshold swaps only, which keep every wire, takes back any other change, reports the setup and hold misses that remain for sign-off to judge (`flow/eco.tcl`), gives registers whose clock slew exceeds 55 ps at SS a buffer of their own, driven by their leaf net (`flow/eco_clock.tcl`), applies the swaps to the routed database or routes the changed nets again, two router passes at most (`flow/eco_route.tcl`), slows the new buffer and its driver by one threshold each where that keeps hold better (`flow/eco_trim.tcl`), puts a hold buffer in front of each input still under 3 ps on the route's extraction (`flow/eco_hold.tcl`), takes the wires off nets that a router marker names with no supply net or instance, M1 and M2 spacing left out (`flow/eco_markers.tcl`), and routes again when either changed a net, then moves a wire piece where the last route left a cut spacing marker between the two cuts of a one-track jog, kept only if the router's checker finds the marker gone and nothing new (`flow/eco_cuts.tcl`); each step that sources the constraints again checks that its ports are timed (`flow/port_timing.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
 | `make port-timing-check` | outside the flow: the step check of `flow/port_timing.tcl` on the final database, which must stop on run 31's written SDC (every `clk_scan` path cut) and pass on the final SDC of the present flow |
 | `make check-scan-crossing` | the proof of the grant FIFO exception: every D pin at the end of the cut paths belongs to a scan flop with `SE` at 1 in shift (part of `make ci`) |
 | `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, a SPEF for each corner, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
