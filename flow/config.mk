@@ -201,8 +201,11 @@ export PST_ECO_CAP_MARGIN = 5
 export PST_ECO_SLEW_MARGIN = 5
 export PST_ECO_ITERATIONS = 100
 # Registers whose clock slew on the routed extraction exceeds 55 ps at the
-# slow corner get a buffer of their own, driven by their leaf net, of the tree builder's smallest
-# size, if they lie within 60 um of each other (flow/eco_clock.tcl)
+# slow corner get a buffer of their own, of the tree builder's smallest
+# size, if they lie within 60 um of each other (flow/eco_clock.tcl). It is
+# driven by the net above their leaf buffer (parent), a sibling of that
+# buffer, so that their clock stays within the tree's skew.
+export PST_ECO_CLOCK_DRIVER = parent
 export PST_ECO_CLOCK_SLEW = 55
 export PST_ECO_CLOCK_BUFFER = BUFx8_ASAP7_75t_SL
 export PST_ECO_CLOCK_SPAN = 60

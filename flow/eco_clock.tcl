@@ -5,13 +5,17 @@
 # stood at x 88 um, 26 of its registers within 13 um of it and four at x 123
 # to 168 um, which sign-off read at up to 69.3 ps of clock slew at the
 # typical corner (limit 60 ps). This step gives such registers a buffer of
-# their own beside them, driven by their old leaf net: the leaf wire then
-# ends at one buffer input, and the buffer's short net gives the registers a
-# sharp edge. The registers get one tree stage more, so their clock comes a
-# buffer's delay later than on the old wire's end, where a sibling of the
-# leaf buffer, driven from the net above it, brought it about 29 ps earlier
-# at the fast corner and took the scan paths launched there below hold
-# (run 36).
+# their own beside them. PST_ECO_CLOCK_DRIVER chooses what drives it:
+# - parent: the net that drives the old leaf buffer, so that the new buffer
+#   is a sibling of the old one and the registers keep their number of tree
+#   stages. Their clock then comes about 29 ps earlier at the fast corner
+#   than on the old wire's end, which took two scan paths launched there
+#   below hold (run 36); flow/eco_trim.tcl and flow/eco_hold.tcl repair
+#   those.
+# - leaf: the old leaf net, so that the leaf wire ends at one buffer input.
+#   The registers get one tree stage more and their clock comes 16 to 21 ps
+#   later at the fast corner and 34 ps after the latest register at the
+#   slow corner, which took clock skew to 106.3 ps (run 37).
 #
 # A register clock pin is taken when its slew on the routed extraction,
 # the largest over the flow's corners (the slow one), exceeds
@@ -77,7 +81,8 @@ proc pst_eco_clock_find {} {
 }
 
 # Give each net's registers over the bound a buffer of their own, driven by
-# their old leaf net; returns the nets changed
+# the net above their leaf buffer or by their old leaf net
+# (PST_ECO_CLOCK_DRIVER); returns the nets changed
 proc pst_eco_clock_apply {groups} {
   set block [ord::get_db_block]
   set db [ord::get_db]
@@ -95,9 +100,24 @@ proc pst_eco_clock_apply {groups} {
     if {$driver eq "NULL"} {
       error "pst eco clock: net $net_name has no driver"
     }
-    set driver_master [[[$driver getInst] getMaster] getName]
+    set driver_inst [$driver getInst]
+    set driver_master [[$driver_inst getMaster] getName]
     if {![regexp {^BUF} $driver_master]} {
       error "pst eco clock: $net_name is driven by $driver_master, not a buffer"
+    }
+    switch -exact -- $::env(PST_ECO_CLOCK_DRIVER) {
+      parent {
+        set source [[$driver_inst findITerm A] getNet]
+        if {$source eq "NULL"} {
+          error "pst eco clock: leaf buffer [$driver_inst getName] has no input net"
+        }
+      }
+      leaf {
+        set source $net
+      }
+      default {
+        error "pst eco clock: PST_ECO_CLOCK_DRIVER is '$::env(PST_ECO_CLOCK_DRIVER)', not parent or leaf"
+      }
     }
 
     # The new buffer stands at the centre of the registers it takes
@@ -128,7 +148,7 @@ proc pst_eco_clock_apply {groups} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$cx - [$master getWidth] / 2}] [expr {$cy - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $net
+    [$buffer findITerm A] connect $source
     [$buffer findITerm Y] connect $new_net
     foreach entry $entries {
       lassign $entry iterm slew
@@ -138,7 +158,10 @@ proc pst_eco_clock_apply {groups} {
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] $slew $net_name $name]
     }
     puts [format "pst eco clock: %s (%s) driven by %s, at %.2f %.2f um, span %.1f um" \
-      $name [$master getName] $net_name [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $span]
+      $name [$master getName] [$source getName] [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] $span]
+    if {$source ne $net} {
+      lappend changed $source
+    }
     lappend changed $net $new_net
     lappend added $buffer
     incr index
