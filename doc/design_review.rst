@@ -75,7 +75,7 @@ First review
      - medium
      - A hand-built trunk from the south-centre port, with the mux and root gates in place of buffer stages. Leaf clock gates only in the always-on logic, so no clock passes two gates.
      - insertion and skew script after the clock tree (runs 08 and 09)
-     - open: 438.0 ps and 110.2 ps of skew on the routed SPEF of run 26 (run 27 has the same route); gate copies without delay buffers (run 28) and trunks built by script (run 25) missed too; delaying the early clock gates in the ECO (run 29) read 72.5 ps of skew but missed setup and hold on its route; SLVT tree buffers from the start with gate balancing in the tree and global-route hooks (run 30) read 75.9 ps of skew and 431.4 ps on its SPEF with slack and electrical passing, its other sign-off checks not run; the release run 31, the same flow from an empty build on its own placement, read 57.9 ps of skew and 383.8 ps of insertion on its SPEF, and its sign-off failed in shift at the tester ports; release run 35, on the mended RTL, read 72.1 ps of skew and 389.0 ps of insertion on its SPEF; run 36, the clock slew ECO on run 35's route, read 62.0 ps and 378.9 ps; run 37, the same ECO with the new buffer driven from the leaf net, read 106.3 ps and 423.2 ps, its four registers one buffer stage below their leaf net; run 38, run 37's database with the cut spacing step and the design of record (signed off), read 106.1 ps and 423.0 ps
+     - open: 438.0 ps and 110.2 ps of skew on the routed SPEF of run 26 (run 27 has the same route); gate copies without delay buffers (run 28) and trunks built by script (run 25) missed too; delaying the early clock gates in the ECO (run 29) read 72.5 ps of skew but missed setup and hold on its route; SLVT tree buffers from the start with gate balancing in the tree and global-route hooks (run 30) read 75.9 ps of skew and 431.4 ps on its SPEF with slack and electrical passing, its other sign-off checks not run; the release run 31, the same flow from an empty build on its own placement, read 57.9 ps of skew and 383.8 ps of insertion on its SPEF, and its sign-off failed in shift at the tester ports; release run 35, on the mended RTL, read 72.1 ps of skew and 389.0 ps of insertion on its SPEF; run 36, the clock slew ECO on run 35's route, read 62.0 ps and 378.9 ps; run 37, the same ECO with the new buffer driven from the leaf net, read 106.3 ps and 423.2 ps, its four registers one buffer stage below their leaf net; run 38, run 37's database with the cut spacing step (signed off), read 106.1 ps and 423.0 ps; run 39, the ECO with the sibling buffer again followed by the hold, marker and cut steps and the design of record (signed off), read 61.8 ps of skew (met) and 378.7 ps of insertion
    * - DR-10
      - Three limits misstate the requirements: pass cycles without S, macro power counted twice in IR, and the cell ceiling.
      - medium

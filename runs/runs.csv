@@ -37,3 +37,4 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 36-clock-slew-eco,ffea39c,ECO stage with the clock slew repair on run 35's routed database then final and whole sign-off,18.0,0.0,-0.4,0,658,17469,clock slew repair gave four registers of clknet_leaf_7_clk_dsp_root_regs a leaf buffer of their own (register clock slew 41.3 ps at most at SS on the flow's extraction; 74.0 before); ECO route of three clock nets two passes 1 h 23 min with 658 router markers left (657 M1/M2 spacing to the supply rails across the die and one V6 cut spacing on a routed net); hold at FF -5.0 ps after the route and -0.4 ps after the threshold trim of the new buffer and its driver; SIGNOFF FAIL on slack: hold -0.40 ps at FF on one scan path; insertion 378.9 ps skew 62.0 ps
 37-leaf-clock-eco,a250598,ECO stage on run 35's routed database with the clock slew repair driven from the leaf net then hold buffers and a marker repair then final and whole sign-off,18.0,0.0,4.0,0,658,17469,clock slew repair gave the four registers of clknet_leaf_7_clk_dsp_root_regs a buffer of their own on that leaf net (register clock slew 45.4 ps at most at SS on the flow's extraction; 74.0 before); first ECO route of two nets two passes with 658 router markers left (657 M1/M2 spacing beside clock nets of the tree's non-default rule and one V5 cut spacing on the routed leaf net); hold at FF -3.1 ps into the moved registers (sign-off on that database read -3.118 ps and was stopped); three hold buffers and the leaf net laid anew; second ECO route of seven nets 2623 s with the same V5 marker; hold +4.0 ps at FF; SIGNOFF FAIL on routing only (27 passed); clocks pass (55.03 ps at an SRAM pin and 39.3 ps at the worst flop at TT); insertion 423.2 ps skew 106.3 ps; scan shift 16 chains 0 errors
 38-cut-step,0fdec13,cut spacing step on run 37's routed database then final and whole sign-off,18.0,0.0,4.3,0,657,17469,flow/eco_cuts.tcl moved the M6 piece before a one-track jog of clknet_leaf_7_clk_dsp_root_regs onto the other track (router's checker 1 marker before and 0 after in the region); SIGNOFF PASS pst 28 passed; routing 6 of 6 with no violation (the router's 657 M1/M2 spacing markers beside clock nets of the non-default rule are not in sign-off's list); hold +4.3 ps at FF setup +18.0 ps at SS; clock slew 55.03 ps at an SRAM pin and 39.3 ps at the worst flop at TT; insertion 423.0 ps skew 106.1 ps; idle 27.48% at SS; scan shift 16 chains 0 errors; design of record
+39-sibling-clock-eco,0c8f0df,make final (ECO with the clock slew repair from the net above the leaf buffer then hold marker and cut steps) on release run 35's routed database then whole sign-off,18.0,0.0,3.9,0,657,17469,clock slew repair gave the four registers of clknet_leaf_7_clk_dsp_root_regs a sibling of their leaf buffer on clknet_1_0_0_clk_dsp_root_regs; first ECO route of three nets 31 min 16 s peak 44.5 GB with 658 router markers (V6 cut spacing on clknet_1_0_0 as in run 36); hold -5.0 ps at FF then -0.4 ps after the trim of the new buffer and clkbuf_1_0_0 to LVT; one hold buffer before u_ctrl.loop_w0[62]/SI and clknet_1_0_0 laid anew; second ECO route 29 min 57 s with the same V6 marker; hold +4.0 ps at FF; the cut step moved the M7 piece before the jog (checker 5 markers before 4 after none new); ECO 6135 s in one make; SIGNOFF PASS pst 28 passed; hold +3.9 ps at FF setup +18.0 ps at SS; clock slew 55.03 ps at an SRAM pin and 38.3 ps at the worst flop at TT; insertion 378.7 ps skew 61.8 ps (met); idle 27.44% at SS; design of record

@@ -1,5 +1,5 @@
 # IR feed points of the chip's M8 straps on the M7 straps
-# Written by scripts/measure/ir_sources.tcl from /var/cache/pst-build-rel35/flow/results/asap7/pst/base/6_final.odb.
+# Written by scripts/measure/ir_sources.tcl from /var/cache/pst-build-39/flow/results/asap7/pst/base/6_final.odb.
 # The chip's M8 is taken as one VDD and one VSS strap every 21.6 um, VDD 5.4 um and VSS 16.2 um above the die's lower edge.
 [power]
 sources.VDD = [

@@ -19,20 +19,20 @@ the 12 cache SRAMs (right) and the 4 training-buffer SRAMs (left). Each
 unnamed logic cell takes the unit of the nearest flop that it feeds; the
 clock tree is not drawn.*
 
-**Status: signed off. Run 38, the ECO stage on release run 35's routed
-database with the clock slew repair, hold buffers and a cut spacing step,
-ended `SIGNOFF PASS pst: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (commit 0fdec13 for the cut step; the
-stages before it at commits b15b46f and a250598).** Run 38 is the design of
-record. Its clock skew (106.1 ps, limit 80) and insertion delay (423.0 ps,
-limit 350) and its idle power (27.48% at SS, limit 15%) miss the project's
-own targets (see Targets and Open items). Entries whose extrapolated
+**Status: signed off. Run 39, `make final` on release run 35's routed
+database with the ECO's clock slew repair driven from the net above the
+leaf buffer, a hold buffer and the cut spacing step, ended `SIGNOFF PASS
+pst: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record` with the flow of commit 0c8f0df, and meets clock skew (61.8
+ps, limit 80).** Run 39 is the design of record. Its insertion delay
+(378.7 ps, limit 350) and idle power (27.44% at SS, limit 15%) miss the
+project's own targets (see Targets and Open items). Entries whose extrapolated
 length `|u_raw|^2` lies below 0.25 used to leave unnormalized (type 0 at
 twice `u_raw`, type 1 off unit length through the burst context). The
 extrapolator now shifts the four parts by a common power of two before it
 normalizes, and a zero entry comes out as the identity (commit 6e0a0c7;
 the top bench's `small_entries` run and the unit bench's extrapolator sweep
-fail on the RTL before it). Runs 35 to 38 are built from the mended RTL;
+fail on the RTL before it). Runs 35 to 39 are built from the mended RTL;
 every layout before run 35, run 27 and run 33 included, was built from the
 RTL before the mend.
 
@@ -116,6 +116,24 @@ whole sign-off run followed: `SIGNOFF PASS pst: 28 passed`, routing 6 of
 insertion are run 37's (106.1 ps and 423.0 ps). Routed picture
 `runs/images/routed-38.png`, excerpts `runs/reports/38-eco-excerpts.txt`.
 
+Run 39 (`runs/39-sibling-clock-eco.rst`, the flow of commit 0c8f0df, a build folder of
+its own holding run 35's stages and run 35's routed database) is `make
+final` with the repair's buffer driven from the net above the leaf buffer
+again (`PST_ECO_CLOCK_DRIVER = parent`), as in run 36, now followed by the
+hold, marker and cut steps. The ECO ran in one `make` (1 h 42 min, two
+routes of two passes each, peak 44.5 GB). Run 36's two misses came back
+and were mended: the trim left hold at -0.4 ps at FF and the hold step put
+one buffer in front of `u_ctrl.loop_w0[62]/SI`; the second route laid
+`clknet_1_0_0_clk_dsp_root_regs` with run 36's V6 cut spacing again, and
+the cut step moved the M7 piece before that jog onto the other track.
+Sign-off: `SIGNOFF PASS pst: 28 passed`, hold +3.9 ps at FF, setup +18.0
+ps at SS, clock slew 55.03 ps at TT (an SRAM pin; 38.3 ps at the worst
+flop), routing with no violation. The four registers are the latest at SS,
+377.7 to 378.7 ps against 376.4 ps for the next, so skew is 61.8 ps and
+insertion 378.7 ps.
+Routed picture `runs/images/routed-39.png`, excerpts
+`runs/reports/39-eco-excerpts.txt`.
+
 Run 33, the last release run before the mend, ended `SIGNOFF FAIL pst (not
 signed off): 24 passed; failed: routing, lvs, slack, clocks; not
 applicable: frozen, antenna, rebuilt, levels, faults, record`: func setup
@@ -131,82 +149,76 @@ before the tree. In run 35 the first two closed (setup +18.0 ps; shift
 removal +31.1 ps at FF and hold +6.0 ps) and lvs found no short, while the
 clock slew missed again, on another leaf net (see Open items).
 
-**Run 38 is the design of record**: the whole `signoff run --record` on
+**Run 39 is the design of record**: the whole `signoff run --record` on
 its final database ended `SIGNOFF PASS pst: 28 passed`
-(`runs/reports/38-eco-excerpts.txt`), and `runs/signoff.csv` holds its
-figures. It is assembled: release run 35's stages to the detailed route
-(`make signoff` from an empty build at b15b46f), run 37's ECO (at a250598,
-its hold and marker steps and second route run by hand with the
-Makefile's commands) and run 38's cut step (at 0fdec13, by hand with the
-Makefile's command). The ECO rule at 0fdec13 runs these steps in this
-order, but no run has yet made the design in one `make signoff`, so the
-tag `v1.0` is not set. Run 27 (`SIGNOFF PASS pst: 28 passed`, the RTL
-before the mend, assembled from stages at four commits) was the design of
-record before it; its figures are in `runs/signoff.csv` at commit 3a2d4c2,
-run 37's at commit 13be4f3, run 36's at b13c26e and run 35's at 836849e.
+(`runs/reports/39-eco-excerpts.txt`), and `runs/signoff.csv` holds its
+figures. It is assembled from release run 35's stages to the detailed
+route (`make signoff` from an empty build at b15b46f) and run 39's `make
+final` with the flow of 0c8f0df. No single
+`make signoff` from an empty build has made it, so the tag `v1.0` is not
+set. Run 38 (`SIGNOFF PASS pst: 28 passed`, skew 106.1 ps) was the design
+of record before it; its figures are in `runs/signoff.csv` at commit
+9ee6279, run 37's at 13be4f3, run 36's at b13c26e, run 35's at 836849e and
+run 27's at 3a2d4c2.
 
 ## Targets
 
-From run 38 (the cut step on run 37's routed database, then the final
-stage and the whole sign-off run, at commit 0fdec13;
-`runs/38-cut-step.rst`), beside run 37 (the ECO stage with the clock slew
-repair from the leaf net, hold buffers and a marker repair on release run
-35's routed database, at commit a250598; `runs/37-leaf-clock-eco.rst`).
-Both start from release run 35 (`make signoff` from an empty build at
-commit b15b46f, the RTL of the extrapolator mend;
-`runs/35-release-run.rst`) and change its layout only at the repair's
-buffer, the ECO's hold buffers, the nets routed again and, in run 38, one
-wire, so the wall-time row keeps run 35's figure:
+From run 39 (`make final` on release run 35's routed database with the
+clock slew repair from the net above the leaf buffer, the hold, marker and
+cut steps, then the whole sign-off run, with the flow of commit 0c8f0df;
+`runs/39-sibling-clock-eco.rst`), beside run 38 (the cut step on run 37's
+routed database, whose repair is driven from the leaf net, at commit
+0fdec13; `runs/38-cut-step.rst`). Both start from release run 35 (`make
+signoff` from an empty build at commit b15b46f, the RTL of the
+extrapolator mend; `runs/35-release-run.rst`) and change its layout only
+at the repair's buffer, the ECO's threshold steps and hold buffers and the
+nets routed again or mended, so the wall-time row keeps run 35's figure:
 
-| target | limit | run 38 | run 37 | source | status in run 38 |
+| target | limit | run 39 | run 38 | source | status in run 39 |
 |---|---|---|---|---|---|
 | grant to extrapolated matrix | 13 cycles at most | 13 | 13 | bench (`signoff` bench, 17 of 17 items) | met |
 | gradient loop round trip | 9 cycles at most | 9 | 9 | bench run roundtrip | met |
 | full-buffer pass | 2,048/S cycles | 2,048 at S = 1 | 2,048 | bench run workload | met |
-| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +18.0 ps at SS in func (`u_cache.u_extrap.g5_u[21]` to `u_cache.context_u_raw[29]`); shift +3,931.8 ps | +18.0 ps | whole `signoff run` (slack) | met |
-| hold and removal | slack 0 or more | hold +4.3 ps at FF in func and shift (`u_stokes.solver.w0[25]` to `u_ctrl.writeback_pending/SI`); +18.6 ps at SS; removal in shift +32.1 ps at FF, +56.8 ps at SS | hold +4.0 ps at FF | whole `signoff run` (slack, 45 of 45 items) | met |
+| setup, `clk_dsp` 1.125 GHz | slack 0 or more | +18.0 ps at SS in func (`u_cache.u_extrap.g5_u[21]` to `u_cache.context_u_raw[29]`); shift +3,939.6 ps | +18.0 ps | whole `signoff run` (slack) | met |
+| hold and removal | slack 0 or more | hold +3.9 ps at FF in func and shift (`u_coef.coarse_pending` to `u_lms.w_final[137]/SI`); +15.6 ps at SS; removal in shift +31.7 ps at FF, +56.6 ps at SS | hold +4.3 ps at FF | whole `signoff run` (slack, 45 of 45 items) | met |
 | slew, capacitance, port buffers | Liberty limits, a buffer at each port | every item passes | every item passes | whole `signoff run` (electrical, 13 of 13) | met |
-| clock slew | 60 ps at most | 55.03 ps at TT at the SRAM clock pin `u_cache.g_bank[2].u_d.u_macro/clk`; 39.3 ps at the worst flop | 55.03 ps; 39.3 ps at the worst flop | whole `signoff run` (clocks, 13 of 13) | met |
-| detailed route, DRC, LVS | no violation | routing 6 of 6, no violation; lvs (7 of 7) and drc (3 of 3) pass | routing 5 of 6: one V5 cut spacing on `clknet_leaf_7_clk_dsp_root_regs` | whole `signoff run` | met |
-| `clk_dsp` insertion delay | 350 ps at most | 423.0 ps (the four registers of the clock slew repair) | 423.2 ps | `make measure-clock_tree` on the SPEF | open |
-| `clk_dsp` skew | 80 ps at most | 106.1 ps (316.9 to 423.0 ps; the four registers of the clock slew repair are the latest) | 106.3 ps | as above | missed |
-| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -104 to -84 ps at SS, setup of their reads +45.7 ps (-67.3 without); buffer SRAMs -50 to -43 ps at FF, hold at their inputs +25.7 ps at FF (-30.2 without) | the same | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
-| hold buffers | 10% of cell area at most | 3.46% (604.8 of 17,469.0 um2) | 3.46% | `make measure-hold_buffers` | met |
-| idle power | 15% of full load at most, at SS | 27.48% at SS (5.840 of 21.252 mW); 13.73% at TT (3.065 of 22.329 mW) | 27.48% at SS | `make measure-power` | open |
+| clock slew | 60 ps at most | 55.03 ps at TT at the SRAM clock pin `u_cache.g_bank[2].u_d.u_macro/clk`; 38.3 ps at the worst flop | 55.03 ps; 39.3 ps at the worst flop | whole `signoff run` (clocks, 13 of 13) | met |
+| detailed route, DRC, LVS | no violation | routing 6 of 6, no violation; lvs (7 of 7) and drc (3 of 3) pass | the same | whole `signoff run` | met |
+| `clk_dsp` insertion delay | 350 ps at most | 378.7 ps (the four registers of the clock slew repair) | 423.0 ps | `make measure-clock_tree` on the SPEF | open |
+| `clk_dsp` skew | 80 ps at most | 61.8 ps (316.9 to 378.7 ps) | 106.1 ps | as above | met |
+| scheduled offsets | within +/-150 ps, with the path served | cache SRAMs -104 to -84 ps at SS, setup of their reads +45.7 ps (-67.4 without); buffer SRAMs -50 to -43 ps at FF, hold at their inputs +25.7 ps at FF (-30.1 without) | the same within 0.1 ps | `make measure-clock_offsets`, `make measure-clock_offsets_fast` on the SPEF | met |
+| hold buffers | 10% of cell area at most | 3.46% (604.6 of 17,468.9 um2) | 3.46% | `make measure-hold_buffers` | met |
+| idle power | 15% of full load at most, at SS | 27.44% at SS (5.828 of 21.241 mW); 13.67% at TT (3.050 of 22.313 mW) | 27.48% at SS | `make measure-power` | open |
 | SLVT share | 28% of cells at most | 6.37% (7.51% of area) | 6.37% | `make measure-slvt_share` | met |
 | outline | 1.6:1 at 54% utilization, frozen | core 287.712 x 179.820 um, 53.22% | 53.22% | `make measure-utilization` | met |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 | `flow/config.mk` | met |
-| static IR drop | 3% a rail at most | 0.67% on VDD, 0.72% on VSS, fed at the chip's M8 crossings | 0.67% on VDD, 0.72% on VSS | whole `signoff run` (ir) | met |
+| static IR drop | 3% a rail at most | 0.67% on VDD, 0.72% on VSS, fed at the chip's M8 crossings | the same | whole `signoff run` (ir) | met |
 | placed cells | about 50,000 planned | 124,538 synthesized at S = 1 (sign-off's count; run 35's synthesis) | 124,538 | whole `signoff run` (size) | plan corrected, see the specification's Size |
-| scan | 16 chains, 15 balanced within 5% | 16 chains of 12,250 flops: 15 of 800 or 801, one of 244; 1,606 bits shifted and checked, 0 errors | 16 chains of 12,250 flops, 0 errors | `make scan-shift` | met |
+| scan | 16 chains, 15 balanced within 5% | 16 chains of 12,250 flops: 15 of 800 or 801, one of 244; 1,606 bits shifted and checked, 0 errors | the same | `make scan-shift` | met |
 | wall time, empty build to the end of `make signoff` | 5 hours at most (closure plan) | not a run from an empty build | not a run from an empty build | `build/stage_times.txt` | missed in run 35 (4 h 54 min to the GDS, 5 h 45 min to the verdict) |
 
 ## Open items
 
-- Release: run 38 is signed off, but no single `make signoff` from an
+- Release: run 39 is signed off, but no single `make signoff` from an
   empty build has made a signed-off design, so `v1.0` is not tagged. The
-  flow at 0fdec13 holds every step of run 38 in its order (run 35's stages,
-  then the ECO with the clock slew repair from the leaf net, the hold, marker
-  and cut steps).
-- Skew. Run 35's tree builder hung four registers 35 to 80 um from the
-  buffer of the leaf net `clknet_leaf_7_clk_dsp_root_regs`, which sign-off
-  read at 69.34 ps of clock slew at TT (limit 60). The ECO's clock slew
-  repair gives them a buffer of their own. Driven from the net above the
-  leaves (run 36) it brought their clock about 29 ps early at FF and
-  missed hold by 0.40 ps, with skew at 62.0 ps; driven from the leaf net
-  (runs 37 and 38) it puts them at 423.0 ps at SS, the latest of all, and
-  skew reads 106.1 ps against 80. The lasting fix is a bound on each
-  leaf's span or clock slew in the tree stage (a layout from the tree
-  stage on).
+  flow at 0c8f0df holds every step of run 39 in its order (run 35's
+  stages, then the ECO with the clock slew repair from the net above the
+  leaf buffer, the trim, the hold, marker and cut steps).
+- Clock slew at the tree stage. Run 35's tree builder hung four registers
+  35 to 80 um from the buffer of the leaf net
+  `clknet_leaf_7_clk_dsp_root_regs` (sign-off read 69.34 ps of clock slew
+  at TT, limit 60), and the ECO mends it with a buffer of their own. A
+  bound on each leaf's span or clock slew in the tree stage would make
+  that repair unneeded; it needs a layout from the tree stage on.
 - Routing. The router's 657 other markers on the ECO-routed database, M1
   and M2 spacing beside clock nets of the tree's non-default rule, are not
   in sign-off's list (sign-off holds such nets to the LEF's spacing); their
   cause was not found.
 - Run 33's M4 short (`VSS` to a signal net, not reported by the detailed
   route) has no found cause; run 35's lvs found no short.
-- Clock tree (DR-09): insertion 423.0 ps in run 38, 423.2 ps in run 37, 378.9 ps in run 36,
+- Clock tree (DR-09): insertion 378.7 ps in run 39, 423.0 ps in run 38, 423.2 ps in run 37, 378.9 ps in run 36,
   389.0 ps in run 35, 416.4 ps in run 33 and 383.8 ps in run 31 (438.0 ps
-  in run 27; 431.4 ps in run 30), against 350 ps; skew 106.1 ps in run 38
+  in run 27; 431.4 ps in run 30), against 350 ps (open); skew 61.8 ps in run 39 (met), 106.1 ps in run 38
   and 106.3 ps in run 37
   (the four registers of the clock slew repair), 62.0 ps in run 36, 72.1
   ps in run 35, 61.3 ps in run 33 and 57.9 ps in run 31 (110.2 ps in run
@@ -216,8 +228,8 @@ wire, so the wall-time row keeps run 35's figure:
   buffers from the start with gate balancing (runs 30 and 31). The
   reset synchroniser's clock path in run 31 runs through seven of the
   builder's delay buffers after the mux (`runs/reports/31-release-excerpts.txt`).
-- Idle power at SS: 27.48% of full load in run 38 (5.840 of 21.252 mW)
-  and in run 37,
+- Idle power at SS: 27.44% of full load in run 39 (5.828 of 21.241 mW),
+  27.48% in run 38 (5.840 of 21.252 mW) and in run 37,
   27.45% in run 35 (5.830 of 21.242 mW),
   27.86% in run 31 (5.963 of 21.403 mW) and
   in run 27, against 15%; 13.86% at TT. Leakage at 100 C and the clock
@@ -249,10 +261,10 @@ wire, so the wall-time row keeps run 35's figure:
   had left clean was not found. The cause of DRT-1231 was not found.
 - The integration notes' figures are run 27's (`doc/integration.rst`),
   the design of record before run 38, but for the scheduled offsets (run
-  35's, which run 38 repeats within 0.1 ps). Run 38's views were built
-  from its final database and read back by `make handoff-check`, which passed all 11 checks;
-  the port comparison and the insertion from the ports were not rerun on
-  them.
+  35's, which run 39 repeats within 0.1 ps). Run 39's views were built
+  from its final database and read back by `make handoff-check`, which
+  passed all 11 checks; the port comparison and the insertion from the
+  ports were not rerun on them.
 - The Liberty models' earliest clock-to-output is 24.1 to 46.3 ps later
   than the flat block's (`make handoff-compare`, run 27), so hold from
   `coef_*` and `scan_out*` is timed flat at the top or keeps that margin.
@@ -285,7 +297,7 @@ flow, and Python 3 with NumPy and pytest. `make model` also needs rumur
 |---|---|
 | `make ci` | the test command (what `.ci/run` calls): model tests, unit benches, the top bench, coverage and mutants through `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
 | `make test` | model tests and unit benches only |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs setup by threshold swaps only, which keep every wire, takes back any other change, reports the setup and hold misses that remain for sign-off to judge (`flow/eco.tcl`), gives registers whose clock slew exceeds 55 ps at SS a buffer of their own, driven by their leaf net (`flow/eco_clock.tcl`), applies the swaps to the routed database or routes the changed nets again, two router passes at most (`flow/eco_route.tcl`), slows the new buffer and its driver by one threshold each where that keeps hold better (`flow/eco_trim.tcl`), puts a hold buffer in front of each input still under 3 ps on the route's extraction (`flow/eco_hold.tcl`), takes the wires off nets that a router marker names with no supply net or instance, M1 and M2 spacing left out (`flow/eco_markers.tcl`), and routes again when either changed a net, then moves a wire piece where the last route left a cut spacing marker between the two cuts of a one-track jog, kept only if the router's checker finds the marker gone and nothing new (`flow/eco_cuts.tcl`); each step that sources the constraints again checks that its ports are timed (`flow/port_timing.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages, results under `build/flow`; the tree hook balances the clock gates and the global-route hook repairs setup and hold with margins, hold in rounds that stop when a round gains nothing (`flow/clock_balance.tcl`, `flow/route_repair.tcl`, `flow/hold_repair.tcl`), so that detailed routing runs once; `eco` extracts the routed database (`flow/eco_extract.tcl`), repairs setup by threshold swaps only, which keep every wire, takes back any other change, reports the setup and hold misses that remain for sign-off to judge (`flow/eco.tcl`), gives registers whose clock slew exceeds 55 ps at SS a buffer of their own, a sibling of their leaf buffer driven from the net above it (`PST_ECO_CLOCK_DRIVER`, `flow/eco_clock.tcl`), applies the swaps to the routed database or routes the changed nets again, two router passes at most (`flow/eco_route.tcl`), slows the new buffer and its driver by one threshold each where that keeps hold better (`flow/eco_trim.tcl`), puts a hold buffer in front of each input still under 3 ps on the route's extraction (`flow/eco_hold.tcl`), takes the wires off nets that a router marker names with no supply net or instance, M1 and M2 spacing left out (`flow/eco_markers.tcl`), and routes again when either changed a net, then moves a wire piece where the last route left a cut spacing marker between the two cuts of a one-track jog, kept only if the router's checker finds the marker gone and nothing new (`flow/eco_cuts.tcl`); each step that sources the constraints again checks that its ports are timed (`flow/port_timing.tcl`); `final` routes, runs the ECO, and writes the GDS and the routed picture |
 | `make port-timing-check` | outside the flow: the step check of `flow/port_timing.tcl` on the final database, which must stop on run 31's written SDC (every `clk_scan` path cut) and pass on the final SDC of the present flow |
 | `make check-scan-crossing` | the proof of the grant FIFO exception: every D pin at the end of the cut paths belongs to a scan flop with `SE` at 1 in shift (part of `make ci`) |
 | `make handoff` | the hand-off views of the final database under `build/handoff`: GDS, LEF, netlist, a SPEF for each corner, the two mode SDCs and a Liberty model of each mode at SS and FF (`doc/integration.rst`) |
