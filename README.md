@@ -9,9 +9,9 @@ it with a data-aided LMS loop over the stored preamble, and writes the
 refined matrix and a new drift back to the cache. It is built flat in ASAP7
 at 1.125 GHz on `clk_dsp`, with 16 SRAM macros.
 
-![units of the release run's layout](runs/images/units-35.png)
+![units of the design of record's layout](runs/images/units-39.png)
 
-*Release run 35's final layout, 294.6 x 184.1 um (`make units-image`): cache and
+*Run 39's final layout, the design of record, 294.6 x 184.1 um (`make units-image`): cache and
 extrapolator green, Stokes estimator yellow, LMS loop cyan, write-back
 magenta, coefficient output red, control dark green, grant, tap and
 training buffer purple, packet handler blue; the outlined rectangles are
@@ -44,7 +44,7 @@ route. Two earlier starts on the mend were stopped in the tree stage, and
 the synthesis study that followed found that ABC's later restructuring
 rounds raised the best delay of its mapper by up to a third while area
 recovery relaxed every path to it; the flow now maps with one round
-(`PST_ABC_ROUNDS`), which meets ABC's 580 ps budget. Run 35 so far
+(`PST_ABC_ROUNDS`), which meets ABC's 580 ps budget. Run 35's stages
 (placement picture `runs/images/placed-34.png`, the same placement):
 
 | stage | setup at SS | hold | note |
