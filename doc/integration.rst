@@ -6,8 +6,7 @@ Integration notes
 with its west edge against the front end's tap, its east edge toward the
 full-rate equalizer, the slot-grant link on the north and the test and clock
 pins on the south. The macro is built and timed flat. Every figure below
-comes from run 27 and names the command that made it, except the scheduled
-offsets, which come from release run 35.
+comes from run 39 and names the command that made it.
 The kit's SRAM Liberty is a single typical view, so the SRAMs' pin loads and
 timing are typical at every corner. Figures in which an SRAM's own timing or
 power enters are marked as estimates.
@@ -16,7 +15,7 @@ Hand-off views
 ==============
 
 ``make handoff`` writes the views of the final database
-(``6_final.odb`` of run 27) to ``build/handoff``. Each view is written by its
+(``6_final.odb`` of run 39) to ``build/handoff``. Each view is written by its
 own OpenROAD process, with 4 threads.
 
 =========================== ============================================================
@@ -35,17 +34,17 @@ file                        contents
 =========================== ============================================================
 
 The abstract comes from ``write_abstract_lef -bloat_occupied_layers``, which
-covers the whole die on every occupied layer, pins included. On run 27 it
+covers the whole die on every occupied layer, pins included. On run 39 it
 covered all 520 pin shapes (385 on M4, 82 on M5, 53 supply straps on M7), so
 no route at the top could reach a pin. ``flow/handoff_lef.py`` cuts each pin
 and the layer's minimum spacing around it out of the obstruction on the
 pin's layer. The clock ports are marked ``USE CLOCK``. The abstract holds
-no antenna figures on its pins; run 27's sign-off had no antenna check for
+no antenna figures on its pins; run 39's sign-off had no antenna check for
 this kit (not applicable in the whole ``signoff run``).
 
 Each SPEF comes from ``extract_parasitics`` in a process of its own, with the
 corner's process corner defined. ASAP7 ships one set of extraction rules, so
-both corners take model 0 of it. On run 27 the two files differ only in
+both corners take model 0 of it. On run 39 the two files differ only in
 their ``*DATE`` line, and both equal the flow's ``6_final.spef`` but for that
 line (``diff``). If your kit gives RC corners, the corner's index goes into
 ``define_process_corner`` in ``flow/handoff_spef.tcl``.
@@ -88,7 +87,7 @@ spef-CORNER                      is left without parasitics (the allowed set is 
 handoff-check-      OpenSTA      the SDC reads against the netlist without a message; the mode's
 sdc-MODE                         clocks; ``check_setup`` clean on clocks, loops and generated clocks;
                                  as many unconstrained endpoints as the source SDC leaves (16 in
-                                 func, 19,855 in shift)
+                                 func, 19,865 in shift)
 handoff-check-      OpenSTA      (``read_liberty``) each port of the plan has its arcs: ``tap_*``
 lib-MODE-CORNER                  (260) setup and hold with ``clk_dsp``, ``slot_*`` (44) with
                                  ``clk_slot`` and ``coef_*`` (125) clock-to-output from ``clk_dsp``
@@ -99,26 +98,28 @@ lib-MODE-CORNER                  (260) setup and hold with ``clk_dsp``, ``slot_*
 Pins and layers
 ===============
 
-The pins below are read from ``pst.lef`` by ``make handoff-check-lef``
-(run 27). Signal pins are 0.024 um wide and 0.084 um deep, on M4 at the
-west and east edges and on M5 at the north and south edges (``IO_PLACER_H``
-and ``IO_PLACER_V``). ``clk_dsp`` is 0.384 um deep.
+The pins below are read from ``pst.lef`` of run 39.
+``make handoff-check-lef`` checked each pin's edge, layer, count and use;
+the positions and sizes are read from the file itself. Signal pins are
+0.024 um wide and 0.084 um deep, on M4 at the west and east edges and on M5
+at the north and south edges (``IO_PLACER_H`` and ``IO_PLACER_V``).
+``clk_dsp`` is 0.384 um deep.
 
 ===================== ======= ====== ===== ============================== =============================
 pins                  edge    layer  count position (um)                  clock
 ===================== ======= ====== ===== ============================== =============================
-``tap_*``             west    M4     260   y 69.216 to 139.032            ``clk_dsp``
-``coef_*``            east    M4     125   y 61.920 to 96.120             ``clk_dsp``
-``slot_*``            north   M5     44    x 258.720 to 266.136           ``clk_slot``
-``clk_slot``          north   M5     1     x 262.752                      --
+``tap_*``             west    M4     260   y 69.504 to 152.568            ``clk_dsp``
+``coef_*``            east    M4     125   y 62.208 to 90.552             ``clk_dsp``
+``slot_*``            north   M5     44    x 209.856 to 236.376           ``clk_slot``
+``clk_slot``          north   M5     1     x 237.888                      --
 ``clk_dsp``           south   M5     1     x 147.312, 0.012 um from the   --
                                            centre of the edge
-``clk_scan``          south   M5     1     x 267.648                      --
-``rst_n``             south   M5     1     x 265.536                      asynchronous
-``test_mode``         south   M5     1     x 267.360                      static
-``scan_en``           south   M5     1     x 4.416                        ``clk_scan``
+``clk_scan``          south   M5     1     x 238.176                      --
+``rst_n``             south   M5     1     x 236.064                      asynchronous
+``test_mode``         south   M5     1     x 237.888                      static
+``scan_en``           south   M5     1     x 4.320                        ``clk_scan``
 ``scan_in[15:0]``     south   M5     16    x 0.768 to 2.232               ``clk_scan``
-``scan_out[15:0]``    south   M5     16    x 4.320 to 17.496              ``clk_scan``
+``scan_out[15:0]``    south   M5     16    x 6.336 to 14.136              ``clk_scan``
 ``VDD``               --      M7     26    straps at x 11.284 + 10.8 k    --
 ``VSS``               --      M7     27    straps at x 5.884 + 10.8 k     --
 ===================== ======= ====== ===== ============================== =============================
@@ -138,7 +139,7 @@ clock mux, then the macro's own tree.
 Balance the chip's tree against the insertion delay below, counted from the
 clock port to the sinks' clock pins, flat with the hand-off SPEF, without
 derates and without a driving cell on the port (``make handoff-insertion``,
-run 27). The SRAM clock pins are clocked early on purpose (see `Scheduled
+run 39). The SRAM clock pins are clocked early on purpose (see `Scheduled
 offsets`_), and their figures are estimates, since their pin loads come from
 the typical SRAM view.
 
@@ -146,20 +147,20 @@ the typical SRAM view.
 clock (mode)  sinks                               SS min / mean / max     FF min / mean / max
                                                   (ps)                    (ps)
 ============= =================================== ======================= =======================
-``clk_dsp``   12,003 registers                    285.3 / 332.9 / 390.3   190.1 / 225.3 / 261.8
+``clk_dsp``   12,008 registers                    279.1 / 303.9 / 337.9   184.5 / 204.0 / 221.5
 (func)
-``clk_dsp``   16 SRAM clock pins (estimate)       216.4 / 248.6 / 278.5   139.9 / 161.2 / 184.3
+``clk_dsp``   16 SRAM clock pins (estimate)       204.9 / 219.0 / 242.0   126.5 / 140.9 / 162.9
 (func)
-``clk_slot``  246 registers                       157.9 / 161.7 / 168.5   100.6 / 102.7 / 106.4
+``clk_slot``  246 registers                       159.9 / 162.8 / 167.9   98.5 / 103.1 / 106.0
 (func)
-``clk_scan``  12,249 registers                    252.8 / 406.6 / 467.1   169.8 / 277.1 / 315.8
+``clk_scan``  12,254 registers                    245.9 / 378.1 / 414.7   160.5 / 256.9 / 276.3
 (shift)
-``clk_scan``  16 SRAM clock pins (estimate)       293.2 / 325.4 / 355.3   193.9 / 215.2 / 238.3
+``clk_scan``  16 SRAM clock pins (estimate)       281.8 / 295.8 / 318.9   181.3 / 195.7 / 217.7
 (shift)
 ============= =================================== ======================= =======================
 
 With the 5% late derate and the ``BUFx4`` driver of the SDC, the latest
-``clk_dsp`` register reads 438.0 ps (``make measure-clock_tree``, run 27).
+``clk_dsp`` register reads 378.7 ps (``make measure-clock_tree``, run 39).
 The specification's limit is 350 ps, so this figure is open (see the
 README).
 
@@ -188,7 +189,7 @@ Timing model against the flat block
 -----------------------------------
 
 The table compares each model's port timing with the flat block's, timed
-the same way (``make handoff-compare``, run 27). The model sits in a wrapper
+the same way (``make handoff-compare``, run 39). The model sits in a wrapper
 of its own ports with the clocks propagated; the flat netlist is read with
 its corner's SPEF. Each port group gets a delay of 0 at its clock port and
 no uncertainty. The input figures are the time the data must arrive before
@@ -201,33 +202,33 @@ which the model does not hold.
 ===== ====== ============= ======== =================== ===== ===== ============ ================
 mode  corner ports         clock    figure              model flat  model - flat flat, 5% derates
 ===== ====== ============= ======== =================== ===== ===== ============ ================
-func  SS     ``coef_*``    clk_dsp  clock to output max 568.5 541.6 +26.9        568.7
-func  SS     ``coef_*``    clk_dsp  clock to output min 427.0 383.4 +43.6        364.2
-func  SS     ``slot_*``    clk_slot hold                74.7  74.7  +0.0         87.7
-func  SS     ``slot_*``    clk_slot setup               -10.6 -10.6 +0.0         3.5
-func  SS     ``tap_*``     clk_dsp  hold                214.5 214.5 +0.0         238.9
-func  SS     ``tap_*``     clk_dsp  setup               -34.1 -34.1 +0.0         -18.2
-func  FF     ``coef_*``    clk_dsp  clock to output max 337.3 324.8 +12.5        341.1
-func  FF     ``coef_*``    clk_dsp  clock to output min 271.6 247.5 +24.1        235.1
-func  FF     ``slot_*``    clk_slot hold                59.3  59.3  +0.0         67.0
-func  FF     ``slot_*``    clk_slot setup               -21.9 -21.9 +0.0         -13.8
-func  FF     ``tap_*``     clk_dsp  hold                161.9 161.9 +0.0         176.3
-func  FF     ``tap_*``     clk_dsp  setup               -52.5 -52.5 +0.0         -42.3
-shift SS     ``scan_in*``  clk_scan hold                289.0 289.0 +0.0         314.3
-shift SS     ``scan_in*``  clk_scan setup               60.5  60.5  +0.0         86.3
-shift SS     ``scan_out*`` clk_scan clock to output max 894.9 872.7 +22.2        916.4
-shift SS     ``scan_out*`` clk_scan clock to output min 601.2 554.9 +46.3        527.2
-shift FF     ``scan_in*``  clk_scan hold                223.1 223.1 +0.0         240.1
-shift FF     ``scan_in*``  clk_scan setup               51.2  51.2  +0.0         69.5
-shift FF     ``scan_out*`` clk_scan clock to output max 585.0 573.1 +11.9        601.8
-shift FF     ``scan_out*`` clk_scan clock to output min 390.3 363.5 +26.8        345.3
+func  SS     ``coef_*``    clk_dsp  clock to output max 589.5 566.5 +23.0        594.9
+func  SS     ``coef_*``    clk_dsp  clock to output min 440.7 397.6 +43.1        377.7
+func  SS     ``slot_*``    clk_slot hold                81.6  81.6  +0.0         94.3
+func  SS     ``slot_*``    clk_slot setup               -24.9 -24.9 +0.0         -11.8
+func  SS     ``tap_*``     clk_dsp  hold                183.9 183.9 +0.0         208.0
+func  SS     ``tap_*``     clk_dsp  setup               34.1  34.1  +0.0         50.9
+func  FF     ``coef_*``    clk_dsp  clock to output max 347.7 335.2 +12.5        351.9
+func  FF     ``coef_*``    clk_dsp  clock to output min 277.0 253.6 +23.4        240.9
+func  FF     ``slot_*``    clk_slot hold                62.6  62.6  +0.0         70.1
+func  FF     ``slot_*``    clk_slot setup               -28.9 -28.9 +0.0         -21.4
+func  FF     ``tap_*``     clk_dsp  hold                135.7 135.7 +0.0         148.9
+func  FF     ``tap_*``     clk_dsp  setup               -13.6 -13.6 +0.0         -3.3
+shift SS     ``scan_in*``  clk_scan hold                234.5 234.5 +0.0         261.6
+shift SS     ``scan_in*``  clk_scan setup               -1.9  -1.9  +0.0         20.1
+shift SS     ``scan_out*`` clk_scan clock to output max 795.3 772.8 +22.5        811.4
+shift SS     ``scan_out*`` clk_scan clock to output min 624.1 573.8 +50.3        545.1
+shift FF     ``scan_in*``  clk_scan hold                177.6 177.6 +0.0         194.9
+shift FF     ``scan_in*``  clk_scan setup               -7.7  -7.7  +0.0         7.0
+shift FF     ``scan_out*`` clk_scan clock to output max 506.5 494.5 +12.0        519.2
+shift FF     ``scan_out*`` clk_scan clock to output min 385.5 358.5 +27.0        340.6
 ===== ====== ============= ======== =================== ===== ===== ============ ================
 
 The inputs match the flat block to 0.1 ps. The outputs do not. The model's
-latest clock-to-output is 11.9 to 26.9 ps late, which is safe for setup.
-Its earliest clock-to-output is 24.1 to 46.3 ps late, which is not safe for
+latest clock-to-output is 12.0 to 23.0 ps late, which is safe for setup.
+Its earliest clock-to-output is 23.4 to 50.3 ps late, which is not safe for
 hold: a hold check at the top on a path from ``coef_*`` or ``scan_out*``
-reads that much more slack on the model than on the flat block, and 62.8 ps
+reads that much more slack on the model than on the flat block, and 63.0 ps
 more (SS, ``coef_*``) than on the flat block with derates. You time hold
 from the outputs flat with ``pst.v`` and its SPEF, or keep that margin. The
 model holds its clock insertion as ``max_clock_tree_path`` and
@@ -277,14 +278,14 @@ chain        domain        length (flops)      pins
 15           clk_slot      244                 ``scan_in[15]``, ``scan_out[15]``
 ============ ============= =================== ========================================
 
-The chains hold 12,245 scan flops (``make scan-shift``, run 27, which flushed
-1,611 bits through all 16 chains without an error). Each ``SDFH`` inverts,
+The chains hold 12,250 scan flops (``make scan-shift``, run 39, which flushed
+1,606 bits through all 16 chains without an error). Each ``SDFH`` inverts,
 so a chain inverts its input when it holds an odd number of inverting
 stages. Each chain ends in an ``AND2`` with ``scan_en`` and a ``BUFx2`` at
 the pin, so ``scan_out`` is 0 whenever ``scan_en`` is 0. Sample ``scan_out``
-within the budget above: on the flat block at SS it changes from 554.9 ps
-to 872.7 ps after the ``clk_scan`` edge at the port, and ``scan_in`` must
-be stable from 60.5 ps before to 289.0 ps after that edge (table above,
+within the budget above: on the flat block at SS it changes from 573.8 ps
+to 772.8 ps after the ``clk_scan`` edge at the port, and ``scan_in`` must
+be stable from 1.9 ps to 234.5 ps after that edge (table above,
 without derates).
 
 Only shift is a signed-off mode. A capture cycle (``scan_en`` at 0 with
@@ -300,39 +301,40 @@ analysis feeds each rail where an M8 strap of its net crosses an M7 strap
 of the same net (``make measure-ir_sources``).
 
 The specification allows 3% of static drop a rail in all, and the chip's
-drop down to those crossings adds to the macro's own. Run 27's sign-off
-measured 0.75% on VDD and 0.66% on VSS inside the macro (whole ``signoff
-run``, 41.9 mW in the workload at TT, the SRAMs at the specification's 1.4
+drop down to those crossings adds to the macro's own. Run 39's sign-off
+measured 0.67% on VDD and 0.72% on VSS inside the macro (whole ``signoff
+run``, 41.7 mW in the workload at TT, the SRAMs at the specification's 1.4
 and 0.8 mW). These are estimates, as sign-off notes, because the SRAMs'
-power is only what their Liberty and the specification state. The chip's grid may therefore drop at most 2.25% on VDD and
-2.34% on VSS at the crossings. The macro's figure holds for M8 straps at
+power is only what their Liberty and the specification state. The chip's grid may therefore drop at most 2.33% on VDD and
+2.28% on VSS at the crossings. The macro's figure holds for M8 straps at
 21.6 um or closer. With a wider pitch there are fewer feed points and the
 macro's drop must be analysed again.
 
 Idle and full-load standard-cell power, from gate-level runs of the bench's
 ``idle`` (packets, no grant) and ``workload`` (back-to-back bursts) runs on
-the final netlist with the SPEF (``make measure-power``, run 27). The SRAM
+the final netlist with the SPEF (``make measure-power``, run 39). The SRAM
 macros are not counted.
 
 ========================= ========= ========= ========== =========== ==========
 corner                    idle (mW) load (mW) idle share limit       status
 ========================= ========= ========= ========== =========== ==========
-TT, 0.70 V, 25 C          3.085     22.476    13.73%     --          reported
-SS, 0.63 V, 100 C         5.979     21.459    27.86%     15%         missed
+TT, 0.70 V, 25 C          3.050     22.313    13.67%     --          reported
+SS, 0.63 V, 100 C         5.828     21.241    27.44%     15%         missed
 ========================= ========= ========= ========== =========== ==========
 
 The specification's targets hold at SS, 0.63 V, 100 C, and there the idle
-share misses its limit. Leakage is the cause: at 100 C it is 3.678 mW of
-the 5.979 mW idle (0.466 mW at TT). The idle run's dynamic power is 2.300
-mW at SS, 12.5% of the workload's 18.374 mW. By threshold voltage the SLVT
-cells, 7.36% of the cells (``make measure-slvt_share``, run 27), leak
-1.751 mW in idle and the LVT cells 1.928 mW. By unit, the gated units leak
-while their trees are stopped: ``u_stokes`` 0.863 mW, ``u_cache.u_extrap``
-0.605 mW and ``u_lms`` with its gradient and energy units 0.538 mW. The
-clock tree leaks 0.904 mW, since its buffers are SLVT after the tree's
-threshold swap. The always-on ``clk_dsp``
-tree from ``u_dsp_mux`` draws 1.487 mW in idle. The idle run leaks more
-than the workload (3.085 mW), because leakage depends on the cells' states.
+share misses its limit. Leakage is the cause: at 100 C it is 3.538 mW of
+the 5.828 mW idle (0.444 mW at TT). The idle run's dynamic power at SS is
+1.671 mW internal and 0.619 mW switching, against the workload's 11.647 mW
+and 6.604 mW. By threshold voltage the SLVT cells, 6.37% of the cells
+(``make measure-slvt_share``, run 39), leak 1.639 mW in idle and the LVT
+cells 1.899 mW. By unit, the gated units leak while their trees are
+stopped: ``u_stokes`` 0.724 mW, ``u_cache.u_extrap`` 0.636 mW, ``u_lms``
+0.294 mW, ``u_lms.u_gradient`` 0.180 mW and ``u_lms.u_energy`` 0.058 mW. The
+clock tree leaks 0.928 mW, since its buffers are SLVT after the tree's
+threshold swap (two of them LVT after the ECO's clock slew repair). The always-on ``clk_dsp``
+tree from ``u_dsp_mux`` draws 1.458 mW in idle. The idle run leaks more
+than the workload (2.990 mW), because leakage depends on the cells' states.
 
 Scheduled offsets
 =================
@@ -342,7 +344,7 @@ setup of their reads; the buffer macros' offset serves the hold at their
 inputs (the tap's writes and the loop's read addresses), and their reads
 do not need it. The table times both directions of each row, setup at SS
 (``make measure-clock_offsets``) and hold at FF (``make
-measure-clock_offsets_fast``), each corner in a run of its own, on run 35's
+measure-clock_offsets_fast``), each corner in a run of its own, on run 39's
 final database with its SPEF and the flow SDC with its derates: as built,
 with each SRAM clock pin at its own measured latency as an ideal clock, and
 with every SRAM clock pin at the mean register arrival. The slack figures
@@ -353,16 +355,16 @@ typical SRAM view with a 10% derate.
 sinks           offset at SS offset at FF paths and check                       slack with with, ideal slack without
                 (ps)         (ps)                                               (ps)       (ps)        (ps)
 =============== ============ ============ ===================================== ========== =========== =============
-12 cache SRAMs  -104 to -84  -81 to -63   reads, setup at SS (served: the cache 45.7       32.0        -67.3
+12 cache SRAMs  -104 to -84  -81 to -63   reads, setup at SS (served: the cache 45.7       32.0        -67.4
                                           reads into the age subtraction, G2 to
                                           G3, and the entry registers)
-12 cache SRAMs                            writes and addresses, setup at SS     63.1       54.1        135.1
+12 cache SRAMs                            writes and addresses, setup at SS     63.1       54.1        135.2
 12 cache SRAMs                            reads, hold at FF                     130.8      122.9       191.4
 12 cache SRAMs                            writes and addresses, hold at FF      44.5       35.4        -38.3
-4 buffer SRAMs  -73 to -65   -50 to -43   reads, setup at SS                    375.1      355.2       287.4
-4 buffer SRAMs                            writes and addresses, setup at SS     132.9      123.9       176.9
-4 buffer SRAMs                            reads, hold at FF                     184.1      172.0       212.8
-4 buffer SRAMs                            writes and addresses, hold at FF      25.7       13.7        -30.2
+4 buffer SRAMs  -74 to -65   -50 to -43   reads, setup at SS                    375.1      355.2       287.3
+4 buffer SRAMs                            writes and addresses, setup at SS     139.8      130.8       183.9
+4 buffer SRAMs                            reads, hold at FF                     184.1      172.0       212.7
+4 buffer SRAMs                            writes and addresses, hold at FF      25.7       13.7        -30.1
                                           (served: the tap's writes and the
                                           loop's read addresses)
 =============== ============ ============ ===================================== ========== =========== =============
@@ -370,17 +372,17 @@ sinks           offset at SS offset at FF paths and check                       
 "With, ideal" sets each pin to its own measured latency as an ideal clock,
 so it lacks the clock reconvergence credit that "slack with" has. An
 offset's own gain on a path is the difference between the last two
-columns. The cache offset gains 99.3 ps on the cache reads, which fail by
-67.3 ps without it (worst path ``u_cache.g_bank[2].u_tq.u_macro/rd_out[8]``
+columns. The cache offset gains 99.4 ps on the cache reads, which fail by
+67.4 ps without it (worst path ``u_cache.g_bank[2].u_tq.u_macro/rd_out[8]``
 to ``u_cache.u_extrap.g3_age[20]``), and also carries the hold at the cache
 macros' inputs, which fails by 38.3 ps without it; it costs their writes
-81.0 ps of setup, which they have. The buffer offset gains 43.9 ps on the
-hold at the buffer macros' inputs, which fails by 30.2 ps without it
+81.1 ps of setup, which they have. The buffer offset gains 43.8 ps on the
+hold at the buffer macros' inputs, which fails by 30.1 ps without it
 (worst path ``u_tap.beat[72]`` to ``u_tbuf.g_bank[1].u_sram.u_macro/wd_in[8]``),
-and costs the tap's writes into all four banks 53.0 ps of setup, of which
-132.9 ps remain (worst path ``u_tap.active`` to the write enable of bank 1).
-The offsets are relative to the mean register arrival, 342.9 ps at SS and
-224.0 ps at FF (late arrivals, with the SDC's derates), and lie within the
+and costs the tap's writes into all four banks 53.1 ps of setup, of which
+139.8 ps remain (worst path ``u_tap.active`` to the write enable of bank 1).
+The offsets are relative to the mean register arrival, 343.0 ps at SS and
+223.9 ps at FF (late arrivals, with the SDC's derates), and lie within the
 specification's +/-150 ps at both corners. Against the planned -100 ps and
--60 ps the cache macros came out between 3.8 ps earlier and 15.7 ps later,
-and the buffer macros 4.9 to 13.4 ps earlier, at SS.
+-60 ps the cache macros came out between 3.9 ps earlier and 15.6 ps later,
+and the buffer macros 5.0 to 13.5 ps earlier, at SS.

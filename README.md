@@ -259,14 +259,14 @@ nets routed again or mended, so the wall-time row keeps run 35's figure:
   one-track jog is then mended on the wire (`flow/eco_cuts.tcl`). Why
   the router reads hundreds of markers on a database that its own route
   had left clean was not found. The cause of DRT-1231 was not found.
-- The integration notes' figures are run 27's (`doc/integration.rst`),
-  the design of record before run 38, but for the scheduled offsets (run
-  35's, which run 39 repeats within 0.1 ps). Run 39's views were built
-  from its final database and read back by `make handoff-check`, which
-  passed all 11 checks; the port comparison and the insertion from the
-  ports were not rerun on them.
-- The Liberty models' earliest clock-to-output is 24.1 to 46.3 ps later
-  than the flat block's (`make handoff-compare`, run 27), so hold from
+- The integration notes' figures are run 39's (`doc/integration.rst`):
+  its views were built from its final database and read back by `make
+  handoff-check`, which passed all 11 checks, and `make handoff-insertion`
+  and `make handoff-compare` ran on them. Each view check's failure on a
+  spoiled view was shown on run 27's views (`runs/27-handoff-views.rst`)
+  and not repeated.
+- The Liberty models' earliest clock-to-output is 23.4 to 50.3 ps later
+  than the flat block's (`make handoff-compare`, run 39), so hold from
   `coef_*` and `scan_out*` is timed flat at the top or keeps that margin.
 - OpenSTA passes no clock edge through a clock gate whose `SE` is held at
   1, so with `pst_shift.sdc` the chains through gated registers are
